@@ -65,3 +65,9 @@ min = 0.95
 [[goal]]
 figure = "bench_release_max_cycles"
 max = 10
+
+# Outline fixed at RTL freeze: 134.46 um x 201.69 um, 52% starting utilization at a 1.5 aspect.
+[[goal]]
+figure = "die_area_um2"
+min = 27119.0
+max = 27119.5

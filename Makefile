@@ -78,7 +78,7 @@ define record_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
 endef
 
-.PHONY: FORCE
+.PHONY: hold-correlation FORCE
 FORCE:
 
 .PHONY: all stack synth synth-unit floorplan pdn place cts route finish eco \
@@ -178,6 +178,26 @@ $(ECO_PARASITICS)/SS.spef: $(FINISH_DB:.odb=.gds)
 	@test -s $@ && test -s $(@D)/FF.spef
 
 $(eval $(call layout_stage,eco,$(ECO_DB),$(FINISH_DB) $(ECO_PARASITICS)/SS.spef,$(LAYOUT_OPTIONS)))
+
+# HOLD CORRELATION
+# The ECO stage's way of timing, on the final layout with sign-off's own
+# parasitics, against sign-off's hold at FF, endpoint by endpoint, in each
+# mode. It reads the last whole sign-off run, so it follows make signoff.
+SIGNOFF_DIR        := $(BUILD)/signoff/$(DESIGN)
+CORRELATION_DIR    := $(BUILD)/checks/hold_correlation
+CORRELATION_MODES  := func scan_shift
+CORRELATION_LIMIT_PS := 1.0
+
+hold-correlation: $(CORRELATION_MODES:%=$(CORRELATION_DIR)/%.pass)
+
+$(CORRELATION_DIR)/%.pass: $(ECO_DB) scripts/hold_correlation.tcl scripts/hold_correlation.py
+	@mkdir -p $(@D)
+	$(call layout,scripts/hold_correlation.tcl,$(CORRELATION_DIR)/$*.log,IN_DB=$(ECO_DB) \
+	  CORRELATION_PARASITICS=$(SIGNOFF_DIR)/parasitics CHECK_SDC=$(call mode_sdc,$*) \
+	  CORRELATION_ENDPOINTS=400 OUT_FILE=$(CORRELATION_DIR)/$*.rpt)
+	$(PYTHON) scripts/hold_correlation.py --signoff $(SIGNOFF_DIR)/timing/$*/FF/sta.tsv \
+	  --flow $(CORRELATION_DIR)/$*.rpt --count 100 --tolerance $(CORRELATION_LIMIT_PS) --label $*
+	@touch $@
 
 # GDS
 # KLayout streams a finished DEF with the platform's layer map and puts the

@@ -3,8 +3,16 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival core_clk]
-set control_outside [at_mean_arrival $control_clock]
+# A layout session with both corners loaded names the corner whose reference
+# register holds (port_reference_corner), so that port hold at the fast
+# corner is timed there as in a session of that corner alone.
+if {[info exists ::port_reference_corner]} {
+  set core_outside [at_corner_mean_arrival core_clk $::port_reference_corner]
+  set control_outside [at_corner_mean_arrival $control_clock $::port_reference_corner]
+} else {
+  set core_outside [at_mean_arrival core_clk]
+  set control_outside [at_mean_arrival $control_clock]
+}
 
 # STREAMING PORTS AND CONTROL PHASE
 set streaming_inputs [get_ports -filter "direction == input" {sq_* cq_* fr_* wd_* rd_*}]

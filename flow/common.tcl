@@ -148,3 +148,36 @@ proc report_insertion_delay {stage limits} {
     }
   }
 }
+
+# PORT REFERENCE
+# The sign-off helper's at_mean_arrival takes the register nearest the mean
+# at every corner loaded, so with both corners in one session it picks a pin
+# that a session of the fast corner alone does not, and port hold at the
+# fast corner read 10 ps better than at sign-off (run 06). In the layout's
+# sessions the SDC takes this instead: the pin that a one-corner session at
+# CORNER takes, by the helper's own measurements and order.
+proc at_corner_mean_arrival {clock corner} {
+  set found [::clock_arrival::sinks $clock]
+  if {![dict exists $found $corner]} {
+    return [list -clock $clock]
+  }
+  set pins [dict get $found $corner]
+  set mean [::clock_arrival::mean $pins]
+  set ranked {}
+  dict for {pin time} $pins {
+    lappend ranked [list [expr {abs($time - $mean)}] [get_full_name $pin] $pin]
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] offset label pin
+  puts [format "PORT REFERENCE %s at %s: %s, %.2f ps from the mean of %d registers" \
+    $clock $corner $label $offset [dict size $pins]]
+  return [list -clock $clock -reference_pin $pin]
+}
+
+# Constraints of a session with both corners. Parasitics must be in place
+# first, since the port reference is chosen as the SDC is read.
+proc read_layout_constraints {sdc} {
+  set ::port_reference_corner fast
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+}

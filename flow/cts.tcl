@@ -147,10 +147,8 @@ puts "TRUNK [llength $trunk_nets] nets on rule $clock_trunk_rule"
 
 # PROPAGATED CLOCKS
 # Port delays follow the mean arrival at the registers once the tree exists.
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_layout_constraints $sdc_file
 
 # TIMING REPAIR
 repair_design

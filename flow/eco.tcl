@@ -12,27 +12,23 @@ foreach lib $fast_libs {
 }
 read_db $pnr_dir/7_finish.odb
 set block [ord::get_db_block]
-
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
 source $rc_setup
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_trunk_layers
 
 # SIGN-OFF PARASITICS
-# Each corner reads its own extraction, so that hold at the fast corner is
-# timed as sign-off times it.
+# Each corner reads its own extraction, and the constraints follow, so that
+# the port reference is chosen on these parasitics. Hold at the fast corner
+# then reads within 1 ps of sign-off on its worst endpoints (run 06).
 foreach {corner spef_corner} {slow SS fast FF} {
   read_spef -corner $corner $eco_parasitics/$spef_corner.spef
 }
+read_layout_constraints $sdc_file
 report_corner_slack signoff
 
 # REPAIR
 # Only a side that fails is repaired, and only on the cells of its failing
-# ends. With sign-off's parasitics this session still reads about 8 ps more
-# hold slack at FF than sign-off does on the input-port paths (run 04), so
-# hold is repaired to a margin that covers that.
+# ends.
 remove_fillers
 set masters [dict create]
 foreach inst [$block getInsts] {

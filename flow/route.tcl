@@ -12,10 +12,6 @@ foreach lib $fast_libs {
 }
 read_db $pnr_dir/5_cts.odb
 set block [ord::get_db_block]
-
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
 source $rc_setup
 set_dont_use $dont_use_cells
 
@@ -28,6 +24,7 @@ file delete $pnr_dir/6_congestion.rpt $pnr_dir/6_route_drc.rpt
 global_route -congestion_report_file $pnr_dir/6_congestion.rpt -verbose
 require_no_overflow $pnr_dir/6_congestion.rpt
 estimate_parasitics -global_routing
+read_layout_constraints $sdc_file
 report_corner_slack global_route
 
 # TIMING REPAIR

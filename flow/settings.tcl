@@ -104,7 +104,7 @@ set sram_clock_pin clk
 set core_insertion_limit 350          ;# ps, at SS
 set control_insertion_limit 420
 set setup_margin 10                   ;# ps
-set hold_margin 5
+set hold_margin 6
 
 # ROUTE
 set routing_adjustments {M2-M7 0.2 M4 0.15 M6-M7 0.1}
@@ -117,4 +117,4 @@ set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}   ;# every threshold
 # ECO
 set eco_parasitics [setting_from_env ECO_PARASITICS build/signoff/eco-input/parasitics]
 set eco_setup_margin 0                ;# ps
-set eco_hold_margin 10                 ;# ps, see the ECO stage
+set eco_hold_margin 6                 ;# ps, for at least 5 at sign-off

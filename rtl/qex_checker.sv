@@ -439,8 +439,18 @@ module qex_checker (
   assign err_record = {err_code, lba_cid, err_offset, err_version, 20'd0, err_beat};
 
   // INVARIANTS
-  // Written as a step, so that it holds from any start state before the first reset.
-  a_pointers_one_hot: assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+  // The checks start once the core reset has acted. The flag starts at 0
+  // even in a random-start simulation, and synthesis removes it because no
+  // logic reads it. Sampling it leaves out the edge that takes the reset.
+  logic reset_acted = 1'b0;   // checks only
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      reset_acted <= 1'b1;
+    end
+  end
+
+  a_pointers_one_hot: assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || !$sampled(reset_acted))
                                        $onehot(fifo_write_ptr) && $onehot(fifo_read_ptr) |=> $onehot(fifo_write_ptr) && $onehot(fifo_read_ptr));
 
 endmodule

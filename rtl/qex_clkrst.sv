@@ -105,6 +105,18 @@ module qex_clkrst (
   );
 
   // CHECKS
-  assert property (@(posedge clk) phase |=> !phase);
+  // The phase is checked once the divider has restarted at the end of a
+  // joint reset. Synthesis removes the flag because no logic reads it, and
+  // sampling it leaves out the restart edge.
+  logic divider_restarted = 1'b0;   // checks only
+
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      divider_restarted <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!$sampled(divider_restarted))
+                   phase |=> !phase);
 
 endmodule

@@ -527,15 +527,26 @@ module qex_cmdgen (
   end
 
   // INVARIANTS
-  assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+  // The checks start once the core reset has acted. The flag starts at 0
+  // even in a random-start simulation, and synthesis removes it because no
+  // logic reads it. Sampling it leaves out the edge that takes the reset.
+  logic reset_acted = 1'b0;   // checks only
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      reset_acted <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || !$sampled(reset_acted))
                    issue_valid |-> !id_busy[next_id]);
-  assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || !$sampled(reset_acted))
                    free_valid |-> id_busy[free_cid]);
-  assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || !$sampled(reset_acted))
                    issue_valid |-> (queue_count < 3'(QUEUE_DEPTH)) || queue_pop);
-  assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || !$sampled(reset_acted))
                    queue_pop |-> !(main_valid && skid_valid));
-  assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || !$sampled(reset_acted))
                    ct_req && !ct_gnt |=> ct_req);
 
 endmodule

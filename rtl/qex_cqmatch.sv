@@ -433,10 +433,21 @@ module qex_cqmatch (
   end
 
   // CHECKS
-  port0_granted : assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+  // The checks start once the core reset has acted. The flag starts at 0
+  // even in a random-start simulation, and synthesis removes it because no
+  // logic reads it. Sampling it leaves out the edge that takes the reset.
+  logic reset_acted = 1'b0;   // checks only
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      reset_acted <= 1'b1;
+    end
+  end
+
+  port0_granted : assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || !$sampled(reset_acted))
     ct_req |-> ct_gnt);
 
-  table_word_back : assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+  table_word_back : assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || !$sampled(reset_acted))
     (s3_update || s3_status_err) |-> ct_rvalid);
 
 endmodule

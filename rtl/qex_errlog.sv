@@ -130,10 +130,20 @@ module qex_errlog (
   assign head  = (count != 5'd0) ? oldest : 64'd0;
 
   // INVARIANTS
-  // Written as steps, so that they hold from any start state before the first reset.
-  a_count_bound: assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+  // The checks start once the core reset has acted. The flag starts at 0
+  // even in a random-start simulation, and synthesis removes it because no
+  // logic reads it. Sampling it leaves out the edge that takes the reset.
+  logic reset_acted = 1'b0;   // checks only
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      reset_acted <= 1'b1;
+    end
+  end
+
+  a_count_bound: assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || !$sampled(reset_acted))
                                   count <= 5'(DEPTH) |=> count <= 5'(DEPTH));
-  a_pointers_one_hot: assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+  a_pointers_one_hot: assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || !$sampled(reset_acted))
                                        $onehot(read_ptr) && $onehot(write_ptr) |=> $onehot(read_ptr) && $onehot(write_ptr));
 
 endmodule

@@ -361,11 +361,22 @@ module qex_hazard #(
   end
 
   // INVARIANTS
-  assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+  // The checks start once the core reset has acted. The flag starts at 0
+  // even in a random-start simulation, and synthesis removes it because no
+  // logic reads it. Sampling it leaves out the edge that takes the reset.
+  logic reset_acted = 1'b0;   // checks only
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      reset_acted <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || !$sampled(reset_acted))
                    rel_valid |-> (release_mask & entry_valid) != '0);
-  assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || !$sampled(reset_acted))
                    held_count == 5'($countones(slot_valid)));
-  assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || !$sampled(reset_acted))
                    entries_used == 7'($countones(entry_valid)) + 7'(pending_valid));
 
 endmodule

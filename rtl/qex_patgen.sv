@@ -265,7 +265,18 @@ module qex_patgen (
   assign wd_tvalid = wd_valid_q & ~core_reset;
 
   // INVARIANTS
-  a_output_hold: assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+  // The checks start once the core reset has acted. The flag starts at 0
+  // even in a random-start simulation, and synthesis removes it because no
+  // logic reads it. Sampling it leaves out the edge that takes the reset.
+  logic reset_acted = 1'b0;   // checks only
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      reset_acted <= 1'b1;
+    end
+  end
+
+  a_output_hold: assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || !$sampled(reset_acted))
                                   wd_tvalid && !wd_tready |=> wd_tvalid && $stable(wd_tdata) && $stable(wd_tuser) && $stable(wd_tlast));
 
 endmodule

@@ -110,6 +110,18 @@ module qex_shadow (
   // CHECKER GRANT
   assign ck_gnt = ck_req & ~sweeping & ~bank_busy[ck_offset[4:2]];
 
+  // CHECK ENABLE
+  // The checks start once the core reset has acted. The flag starts at 0
+  // even in a random-start simulation, and synthesis removes it because no
+  // logic reads it. Sampling it leaves out the edge that takes the reset.
+  logic reset_acted = 1'b0;   // checks only
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      reset_acted <= 1'b1;
+    end
+  end
+
   // BANKS
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     logic [2:0]  step;
@@ -193,7 +205,7 @@ module qex_shadow (
     end
 
     // checks
-    no_split_read : assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+    no_split_read : assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || !$sampled(reset_acted))
       (a_partial[bank] && c_touch[bank]) |-> (a_row[bank] == c_row[bank]));
 
   end

@@ -1,80 +1,340 @@
 Integration notes
 =================
 
-These notes are for the chip team that places four copies of ``nvme_qex``
-beside the PCIe controllers. Behaviour at the ports is in the interface
-specification.
+``nvme_qex`` is a flat hard block of 134.46 um x 201.69 um on the ASAP7 kit
+with M8 and M9 removed. It drives one Gen5 x4 device port, and the tester
+carries four copies, each beside its own PCIe controller. These notes say
+what the chip team must do to place, time and feed the copies, and what it
+may rely on. The behaviour at the ports is in the interface specification.
+
+Every figure names the run that made it. "Run 05" is the current sign-off
+of the layout ``8_eco`` (its run record and the sign-off report). "Hand-off
+check on 8_eco" is ``make handoff-check`` on the views of that layout. The
+release run will renew both.
 
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff/``: the GDS, a LEF
-abstract with the pin order of the DEF, Liberty at SS, TT and FF (each written
-in a session of its own, from an SDC without driving cells), the final
-netlist, the SPEF, the SDC of each mode, and the reduced technology LEF with
-the script that derives it (``flow/derive_stack.py``). The SRAM has a typical
-view only, so every timing figure that involves it carries a 10% derate and
-is an estimate at the slow and fast corners.
+``make handoff`` writes the views of the signed-off layout, and a manifest
+with the sha256 of each:
+
+==========================  ==================================================
+view                        content
+==========================  ==================================================
+``nvme_qex.gds``            the layout, nothing above M7. The SRAMs are black
+                            boxes.
+``nvme_qex.lef``            the abstract, pins in the layout's order
+``nvme_qex_SS.lib``,        timing models, each written in a session of its
+``_TT.lib``, ``_FF.lib``    own from the functional SDC with its drivers left
+                            out
+``nvme_qex.v``              the final netlist, scan ports included
+``nvme_qex.spef``           the parasitics of the routed layout (ASAP7 has one
+                            set of extraction rules, so it serves every corner)
+``nvme_qex_func.sdc``,      the constraints of each mode as the timer read
+``_scan_shift.sdc``         them on the layout
+``stack/``                  the reduced technology LEF and the script that
+                            derives it
+==========================  ==================================================
+
+The SDC views set the port delays against the clock pin of the register
+nearest the mean clock arrival, so they serve the netlist and not the timing
+models. ``make handoff-check`` holds each view to the layout that
+it came from. The results are in the last section.
 
 Stack
 -----
 
-The derived technology LEF is the kit's with M8, M9, V7 and V8 removed,
-together with every via and via rule that uses them. V9 and Pad, which lie
-above M9 and connect only to it, are removed too. Routing and the grid stop
-at M7, and the GDS holds no shape above M7. The chip's own stack derivation
-must match.
+The block uses M1 to M7 for signals, clock and grid. The reduced technology
+LEF is the kit's with M8, M9, V7 and V8 removed, together with every via and
+via rule that uses them. V9 and Pad go too, because they lie above M9 and
+connect only to it. Nothing else is changed, so the kit's rule decks apply.
+The chip must derive its stack the same way. It has no layer above M7
+either, so it cannot route over a copy: the bumps land on the copy's own M7
+straps, and the abstract blocks every shape of the copy on M1 to M7.
 
 Pins
 ----
 
-* West edge, M4: ``sq_`` (north), ``cq_`` and ``fr_``, ``wd_`` and ``rd_``
-  (south). 962 pins, spread over the edge at no less than three M4 tracks.
-* North edge, M5: AXI4-Lite, ``irq``, ``ctl_phase``, ``clk``, both resets,
-  ``scan_en``, ``scan_in`` and ``scan_out``.
+The abstract has 1,106 signal pins and the supply pins VDD and VSS. Every
+signal pin is a 0.288 um stub at the edge, on M4 along the west edge and on
+M5 along the north edge.
 
-Every port is registered inside the block. Budgets, counted from the mean
-clock arrival at the block's registers:
+==================  ======  ================  =================================
+zone                layer   position (um)     pins
+==================  ======  ================  =================================
+``sq_``             M4      y 97.9 to 196.4   ``sq_data``, ``sq_ready``,
+                                              ``sq_valid`` (514)
+``cq_``, ``fr_``    M4      y 67.0 to 94.5    ``cq_`` (130), ``fr_`` (14)
+``wd_``             M4      y 34.6 to 63.6    ``wd_`` (152)
+``rd_``             M4      y 5.4 to 34.4     ``rd_`` (152)
+AXI4-Lite, ``irq``  M5      x 2.6 to 63.1     ``s_axil_`` (106), ``irq``
+``ctl_phase``,      M5      x 63.6 to 68.3    ``ctl_phase``, ``core_rst_n``,
+clock, resets                                 ``clk``, ``ctl_rst_n``
+scan                M5      x 71.5 to 131.5   ``scan_en``, then ``scan_in[i]``
+                                              beside ``scan_out[i]`` from
+                                              i = 0 (west) to 15
+==================  ======  ================  =================================
 
-=========================================  ==========  ============
-ports                                      input       output
-=========================================  ==========  ============
-``sq_``, ``cq_``, ``fr_``, ``wd_``,        460 ps      400 ps
-``rd_``, ``ctl_phase`` (``core_clk``)
-``s_axil_*``, ``irq`` (``ctl_clk``)        1,140 ps    1,140 ps
-=========================================  ==========  ============
+West pins stand at least 0.192 um apart (four M4 tracks) and north pins at
+least 0.48 um. Within each west zone (north to south) and within the
+AXI4-Lite zone (west to east) the pins follow the order of their names as
+text: ``sq_data[0]``, ``sq_data[100]``, ``sq_data[101]`` and so on, then
+``sq_ready`` and ``sq_valid``. The bits of a bus are therefore not in bit
+order, and the controller's pins must follow the abstract. The scan pins
+are in bit order. The abstract lists its pins in the layout's order, and the
+hand-off check holds every pin's layer, edge and shape to the layout.
+
+Port budgets
+------------
+
+Every port is registered inside the block. The budgets count from the mean
+clock arrival at the block's registers, so the chip must treat that mean
+arrival, not the ``clk`` pin, as the block's clock edge.
+
+=====================================  ==========  ==========  ==============
+ports                                  input       output      clock
+=====================================  ==========  ==========  ==============
+``sq_``, ``cq_``, ``fr_``, ``wd_``,    460 ps      400 ps      ``core_clk``
+``rd_``, ``ctl_phase``
+``s_axil_``, ``irq``                   1,140 ps    1,140 ps    ``ctl_clk``
+``scan_in``, ``scan_out``, func        460 ps      400 ps      ``core_clk``
+``scan_in``, ``scan_out``, shift       4 ns        4 ns        ``core_clk``
+                                                               at 10 ns
+=====================================  ==========  ==========  ==============
+
+The minimum input and output delays are 0, so every hold path at a port is
+covered inside the block for data that changes at the mean arrival or later.
+
+The mean arrival and the port skew (the largest distance of the clock at a
+register on a port path from that mean), from run 05:
+
+========  ==================  ==================  =============
+corner    mean, core_clk      mean, ctl_clk       port skew
+========  ==================  ==================  =============
+SS        232.8 ps            235.4 ps            8.9 ps
+TT        172.6 ps            174.7 ps            7.9 ps
+FF        139.3 ps            141.4 ps            7.7 ps
+========  ==================  ==================  =============
+
+The skew lies within the block's own timing, so the chip adds nothing for
+it.
 
 Clocks
 ------
 
-``clk`` carries the 875 MHz core clock. The 437.5 MHz control clock is made
-inside the block by a clock gate on ``clk`` and is not an output. The
-AXI4-Lite master must run in step with it: ``ctl_phase`` is high in the core
-cycle that ends on a control clock edge. The clock insertion delay is at most
-350 ps to core sinks and 420 ps to control sinks, to balance with the
-neighbouring PCIe controller and host-memory model.
+``clk`` carries the 875 MHz core clock and is the only clock pin. The
+437.5 MHz control clock is made inside the block by a clock gate on ``clk``
+and is not an output. Its rising edges fall on every second rising edge of
+``clk``, and ``ctl_phase`` is high in exactly the core cycle that ends on a
+control clock edge. The chip must run the AXI4-Lite master in step with it:
+either from a 437.5 MHz clock derived from the same ``clk`` tree and aligned
+to ``ctl_phase`` after every joint reset, or on ``core_clk`` with
+``ctl_phase`` as its enable. ``ctl_phase`` itself is an ordinary
+``core_clk`` output with the 400 ps budget.
+
+Insertion delay from the ``clk`` pin to the latest sink, with the SDC's
+driver on ``clk`` and 5% OCV:
+
+==========  ========  =====================  ========  ===============================
+clock       corner    latest (earliest)      limit     run
+==========  ========  =====================  ========  ===============================
+core_clk    SS        270.5 ps (223.7 ps)    350 ps    run 05
+ctl_clk     SS        259.6 ps (215.4 ps)    420 ps    run 05
+core_clk    FF        163.6 ps (137.6 ps)              hand-off check on 8_eco
+ctl_clk     FF        154.3 ps (131.5 ps)              hand-off check on 8_eco
+==========  ========  =====================  ========  ===============================
+
+The timing models carry the tree's delay as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on ``clk``, so the chip's tree builder can
+balance each copy against its controller.
+
+Hold margin for the chip
+------------------------
+
+The block meets hold at every port with the minimum delays of 0 and the
+10 ps hold uncertainty. What is left for the chip is the hold slack at the
+ports at FF:
+
+===================================  ==========  ============================
+ports                                slack, FF   run
+===================================  ==========  ============================
+every port (``scan_in[15]``)         2.9 ps      run 05
+outputs (``s_axil_rdata[23]``)       32.7 ps     run 05
+streaming inputs (``cq_data[126]``)  6.4 ps      hand-off check on 8_eco
+AXI4-Lite inputs                     11.9 ps     hand-off check on 8_eco
+every port                           (value)     from the release run
+===================================  ==========  ============================
+
+This is enough because the budgets count from the mean arrival, and the
+controller's data cannot change before its own clock-to-output delay. The
+kit's LVT flop (DFFHQNx1) takes at least 26 ps from clock to output at FF,
+so an input of the block keeps hold with the controller's clock up to about
+29 ps before the block's mean arrival (2.9 ps plus 26 ps). An output keeps
+32.7 ps, less the hold time of the controller's flop, with the controller's
+clock after the mean arrival. The chip's tree must therefore hold each
+controller's clock within about 25 ps of its copy's mean arrival, and the
+chip checks that with its own tree. The timing models read hold up to 1.7 ps
+lower than flat timing (see the results below), so the chip should keep
+2 ps of margin on hold figures taken from the views.
 
 Resets
 ------
 
-``core_rst_n`` and ``ctl_rst_n`` are asynchronous, active low, and are taken
-and released on clock edges inside the block. Their minimum lengths are 264
-and 16 core cycles. After a core reset the device's queues must be reset
-before software writes START, because command IDs are reused from 0.
+``core_rst_n`` and ``ctl_rst_n`` are asynchronous and active low at the pins.
+The block takes each on the second rising edge of its clock after the pin
+falls and leaves reset on the fourth after it rises, so the chip may drive
+them from any source without timing them against ``clk``. The timing models
+show setup arcs on the two pins. They come from the block's internal bound
+of one core cycle from pin to synchronizer, and the chip may treat the pins
+as asynchronous.
 
-Power
------
+=====================  ==============================  ========================
+reset                  minimum length (core cycles)    order
+=====================  ==============================  ========================
+``core_rst_n``         264                             free
+``ctl_rst_n``          16                              free
+both together          264                             the phase of
+                                                       ``ctl_clk`` restarts
+                                                       when the joint reset
+                                                       ends
+=====================  ==============================  ========================
 
-The grid is fed from bumps on M7 at a 40 um pitch, VDD and VSS alternating,
-each rail at its own bumps (``signoff/nvme_qex.bumps.toml`` lists the feed
-points). The block's own static drop must leave room for the drop of the
-levels above it, because the two add.
+After a core reset, and until software writes START, the block discards what
+the device still sends for commands issued before the reset. The device's
+queues must be reset before that START, because command IDs are reused from
+0. The interface specification, section Resets, gives the rest.
 
 Scan
 ----
 
-16 chains, ``scan_in[i]`` to ``scan_out[i]``, balanced within one flop,
-shifted at 100 MHz with ``scan_en`` high. The chains invert, because the
-kit's scan flop has only an inverted output. ``scan_en`` opens every clock
-gate, including the divider, so every flop shifts on ``clk``. The six reset
-synchronizer flops are not on a chain.
+There are 16 chains, ``scan_in[i]`` to ``scan_out[i]``, of 840 to 841 flops
+(run 05). They shift at 100 MHz with ``scan_en`` high, which opens every
+clock gate, the divider's included, so every flop shifts on ``clk``. The
+chains invert, because the kit's scan flop has only an inverted output. The
+six reset synchronizer flops are not on a chain. ``scan_en`` must be low in
+functional use, and ``scan_out`` then carries the last flop of each chain,
+not 0. Only the shift mode is signed off: a capture at speed is not timed.
+
+Power
+-----
+
+Each copy is fed from its own bumps on M7. The bumps lie on a 40 um array of
+3 columns by 5 rows, VDD and VSS alternating in both directions, with 16 um
+pads centred at x = 27.2, 67.2 and 107.2 um and y = 20.4, 60.4, 100.4, 140.4
+and 180.4 um in the block's coordinates. The corner bumps are VDD, so there
+are 8 VDD and 7 VSS bumps. The grid has M1 and M2 rails, M5, M6 and M7
+straps, and no other supply entry.
+
+====================  ======================  ==============================
+figure                value                   run
+====================  ======================  ==============================
+static drop, VDD      2.58% (18.0 mV)         run 05
+static drop, VSS      2.75% (19.2 mV)         run 05
+power                 48.2 mW                 run 05
+of it, nine SRAMs     35.9 mW (estimate)      run 05
+====================  ======================  ==============================
+
+The power and the drop come from the testbench run ``+test=workload`` (16
+bytes per cycle each way at 875 MHz) in the functional mode at TT, with each
+SRAM taken as 1.5 mW in the drop analysis. The drop is static, with ideal
+supplies at the bumps. The specification's 3% covers the whole path from the
+package to the cells, and the block's own drop adds to the drop of the chip's
+bumps and package. The block uses 2.75% of it, so the chip has 0.25% (about
+1.8 mV at 0.7 V) left for its share.
+
+Four copies
+-----------
+
+Each copy keeps its west edge against its own controller, and we expect the
+copies in one orientation (R0), stacked in a column with their west edges on
+one line beside a column of four controllers. A row of copies with the
+controllers between them follows the same rules. The rules are these:
+
+* Bumps. The chip's 40 um bump array must land on each copy's bump sites, so
+  the step from one copy's origin to the next must be a multiple of 40 um in
+  x and y, and the sum of the two multiples must be even, or the copy's VDD
+  sites would meet the chip's VSS bumps. A column at a step of 240 um (six
+  pitches) leaves 38.3 um between copies. A row needs a step of a multiple of
+  80 um that also holds the controller. The chip's bump sites that fall
+  between copies meet no strap of a copy, and stay unused or feed the chip's
+  own logic there.
+* Grid. The M1 and M2 rails end on the outline with VSS at the south edge
+  and VDD at the north edge, and the M6 and M7 straps run to the outline. The
+  copies must never abut: a copy's south rail would touch the VDD rail of the
+  copy below it. The grid's shapes reach 0.023 um past the outline (hand-off
+  check on 8_eco), so every chip shape keeps its layer's spacing from that
+  line. Each copy is complete with its own bumps and needs no strap of the
+  chip.
+* Pins. The 962 west pins run straight west on M4 to the controller, so the
+  gap to the controller carries only those wires. The 144 north pins leave
+  on M5 and need a channel above each copy for the AXI4-Lite, clock, reset
+  and scan nets. The 38.3 um gap of the column above holds that channel.
+* Mirroring. The abstract was checked in R0. A copy mirrored about its
+  vertical axis (MY) keeps its bump pattern, because the pattern is
+  symmetric, but its west pins then face east and its north pins reverse
+  their order. Use it only where the controller stands east of the copy.
+
+Estimates
+---------
+
+The SRAM has a typical view only, so every figure that rests on it is an
+estimate: the timing of every path into or out of an SRAM (these carry a 10%
+derate at every corner), the SRAMs' power and so the block's power and drop.
+No port path passes through an SRAM, so the port budgets, the port skew and
+the timing models at the ports do not rest on it.
+
+Hand-off check results
+----------------------
+
+``make handoff-check`` on the views of ``8_eco`` (hand-off check on 8_eco):
+
+====================  ======================================================
+check                 result
+====================  ======================================================
+abstract              PASS: size 134.46 x 201.69 um, 962 west pins on M4,
+                      144 north pins on M5, order and shapes as in the DEF,
+                      no layer above M7, every wire and SRAM of the layout
+                      under an obstruction on its layer
+netlist               PASS: proved equal to the RTL with ``scan_en`` held low,
+                      on a copy without the scan outputs
+SDC, func and         PASS: read on the hand-off netlist without a warning,
+scan_shift            check_setup clean apart from the two resets (bounded by
+                      their maximum delay) and 97 CQ input bits that nothing
+                      reads
+Liberty, SS, TT, FF   PASS: see below
+manifest              PASS: every view has the sha256 that ``make handoff``
+                      wrote
+====================  ======================================================
+
+The timing models against the block's flat timing, one corner in a session,
+on the routed layout with its parasitics and the functional SDC. Setup and
+hold are taken at each input against ``clk``, and clock to output at each
+output. The figure is the worst difference of model less flat over 279
+inputs and 390 outputs, each edge separately:
+
+========  =========  =========  ======================  ======================
+corner    setup      hold       clock to output, late   clock to output, early
+========  =========  =========  ======================  ======================
+SS        +6.10 ps   -1.70 ps   +0.83 ps                -0.75 ps
+TT        +3.34 ps   -1.30 ps   +0.54 ps                -0.70 ps
+FF        +1.83 ps   -0.82 ps   -0.34 ps                -0.47 ps
+========  =========  =========  ======================  ======================
+
+Of the 558 setup and 558 hold arcs of each corner, more than 520 agree
+within 0.1 ps, and every clock-to-output arc within 0.83 ps. Eight setup
+arcs at SS and seven at TT differ by more than 2 ps, all pessimistic, at
+``s_axil_awvalid``, ``s_axil_wvalid``, ``s_axil_bready``, ``fr_valid`` and
+``cq_valid``, by up to 6.1 ps. At ``s_axil_bready`` the difference stays the
+same with zero input and clock slew, so it lies in the model writer and not
+in the table lookup. We have not found its cause. It only adds margin at the
+chip, and the check fails only where the pessimism passes 10 ps. Hold reads up to 1.7 ps optimistic at the scan inputs,
+inside the check's 2 ps limit. The clock-to-output arcs carry no OCV, while
+the checks carry the block's: the figures above derate the delay arcs by
+0.95 and 1.05 as the chip's timer will. The chip must therefore apply the
+same 5% derate to the model's delay arcs and leave its checks as they are.
+The reset pins are bounded by their maximum delay and are not compared.
+
+A slow model written with ``set_driving_cell`` left in was identical to the
+view, so this layout tool's model writer already ignores the drivers. The
+view writer still leaves them out, so that a tool that counts the driver of
+``clk`` into every arc cannot shift the views.

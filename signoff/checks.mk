@@ -135,7 +135,8 @@ check-reset-x:
 
 # BAD INPUTS
 # Each check runs on an input that breaks its target, and must fail there
-# with its own message.
+# with its own message. The hand-off checks of the netlist, SDC and manifest
+# read the hand-off views, so make handoff comes first.
 DEMO_DIR := $(CHECKS_DIR)/bad_inputs
 BAD_BLOCK := $(BAD_INPUTS)/crowded_block.def
 BAD_BLOCK_SDC := $(BAD_INPUTS)/crowded_block.sdc
@@ -172,6 +173,18 @@ checks-fail-demo: $(TECH_LEF)
 	  $(call simulate_netlist,scan_shift_tb,$(DEMO_DIR)/scan_chain_map.sv $(DEMO_DIR)/cells.v \
 	  $(BAD_INPUTS)/scan_enable_tied_low.v scripts/scan_shift_tb.sv),chains do not return the pattern)
 	$(call expect_failure,reset-x,$(call simulate_rtl,reset_x_tb,$(BAD_INPUTS)/reset_unknown_irq.sv scripts/reset_x_tb.sv),outputs open or unknown)
+	$(call expect_failure,handoff-abstract,$(PYTHON) scripts/check_abstract.py --lef $(BAD_INPUTS)/crowded_block.lef \
+	  --def $(BAD_BLOCK) --macro crowded_block --tech-lef $(TECH_LEF) --top-layer $(ABSTRACT_TOP_LAYER) \
+	  --forbidden $(ABOVE_TOP_LAYERS),the LEF no obstruction there)
+	$(call expect_failure,handoff-netlist,$(call prove_netlist,$(HANDOFF_NETLIST),$(DEMO_DIR)/equivalence,$(BAD_INPUTS)/and_gate_as_or.sed),netlist: FAIL)
+	$(call expect_failure,handoff-sdc,CHECK_NETLIST=$(HANDOFF_NETLIST) CHECK_SDC=$(BAD_INPUTS)/unmatched_port.sdc \
+	  CHECK_LIBS="$(SLOW_LIBS)" LAYOUT_LEFS="$(LAYOUT_LEFS)" $(call run_layout_script,scripts/check_sdc_view.tcl),SDC VIEW FAIL)
+	$(call expect_failure,handoff-liberty,$(PYTHON) scripts/compare_timing_model.py --lib $(BAD_INPUTS)/clock_driver_in_model.lib \
+	  --flat $(BAD_INPUTS)/clock_driver_in_model.csv --corner SS --sdc $(SDC_FILES) --limit $(MODEL_OPTIMISM_LIMIT_PS) \
+	  --pessimism-limit $(MODEL_PESSIMISM_LIMIT_PS),arcs are optimistic)
+	$(call expect_failure,handoff-manifest,$(call check_manifest,$(HANDOFF_DIR),$(BAD_INPUTS)/stale_manifest.txt),manifest: FAIL)
+	$(call expect_failure,hold-correlation,$(PYTHON) scripts/hold_correlation.py \
+	  --signoff $(BAD_INPUTS)/hold_signoff_slacks.tsv --flow $(BAD_INPUTS)/hold_flow_late_reference.rpt --tolerance 1.0,over the tolerance)
 	@echo "every own check fails on its bad input"
 
 # HAND-OFF
@@ -222,3 +235,104 @@ $(HANDOFF_DIR)/stack/derive_stack.py: flow/derive_stack.py
 $(HANDOFF_DIR)/stack/$(notdir $(TECH_LEF)): $(TECH_LEF)
 	@mkdir -p $(@D)
 	cp $< $@
+
+# HAND-OFF CHECKS
+# Each view against the layout that it came from. The checks read the views
+# and the database and have no prerequisites of their own, so that no check
+# can rebuild a layout stage. handoff-check builds the views first and checks
+# the manifest last, to show that no check changed a view.
+HANDOFF_CHECK_DIR := $(HANDOFF_DIR)/check
+HANDOFF_EQUIVALENCE_DIR := $(HANDOFF_CHECK_DIR)/equivalence
+HANDOFF_NETLIST := $(HANDOFF_DIR)/$(DESIGN).v
+HANDOFF_SPEF := $(HANDOFF_DIR)/$(DESIGN).spef
+ABSTRACT_TOP_LAYER := M7
+# The model may be pessimistic by a few picoseconds where its writer takes a
+# wider margin than the flat timer; it may never be optimistic by more than
+# the first figure.
+MODEL_OPTIMISM_LIMIT_PS   := 2
+MODEL_PESSIMISM_LIMIT_PS  := 10
+HANDOFF_LIBERTY_CHECKS := $(HANDOFF_CORNERS:%=handoff-check-liberty-%)
+HANDOFF_SDC_CHECKS     := $(HANDOFF_MODES:%=handoff-check-sdc-%)
+HANDOFF_CHECKS := handoff-check-abstract handoff-check-netlist $(HANDOFF_SDC_CHECKS) $(HANDOFF_LIBERTY_CHECKS)
+
+.PHONY: handoff-check handoff-check-manifest handoff-equivalence $(HANDOFF_CHECKS)
+
+handoff-check: handoff
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@rm -f $(HANDOFF_CHECK_DIR)/*.pass
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k $(HANDOFF_CHECKS) || true
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-check-manifest || true
+	@echo "HAND-OFF CHECKS on $(HANDOFF_DIR), views of $(HANDOFF_DB)"; status=0; \
+	for check in $(HANDOFF_CHECKS) handoff-check-manifest; do \
+	  if [ -f $(HANDOFF_CHECK_DIR)/$$check.pass ]; then \
+	    printf '%-30s PASS\n' $$check; \
+	  else \
+	    printf '%-30s FAIL, see %s\n' $$check $(HANDOFF_CHECK_DIR)/$$check.log; status=1; \
+	  fi; \
+	done; exit $$status
+
+# LEF ABSTRACT
+handoff-check-abstract:
+	@$(call show_run,$(PYTHON) scripts/check_abstract.py --lef $(HANDOFF_DIR)/$(DESIGN).lef --def $(HANDOFF_DEF) \
+	  --macro $(DESIGN) --tech-lef $(TECH_LEF) --macro-lefs $(MACRO_LEFS) --top-layer $(ABSTRACT_TOP_LAYER) \
+	  --forbidden $(ABOVE_TOP_LAYERS),$(HANDOFF_CHECK_DIR)/$@.log)
+	@touch $(HANDOFF_CHECK_DIR)/$@.pass
+
+# NETLIST
+# The proof of make equivalence, on a copy of the hand-off netlist without
+# the scan outputs and with scan_en held low. The checker works in the build
+# folder, so a make of its own runs it with BUILD at the check's folder.
+# $(call prove_netlist,NETLIST,FOLDER[,SED SCRIPT]) proves the copy in
+# FOLDER, edited first by the sed script where one is given.
+prove_netlist = mkdir -p $(2)/net $(2)/synth && rm -rf $(2)/synth/hints && cp -r $(SYNTH_DIR)/hints $(2)/synth/hints && \
+                $(PYTHON) scripts/drop_netlist_ports.py --netlist $(1) --module $(DESIGN) --ports $(SCAN_OUTPUTS) \
+                  --out $(2)/net/$(DESIGN).v $(if $(3),&& sed -i -f $(3) $(2)/net/$(DESIGN).v) && \
+                if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) BUILD=$(2) handoff-equivalence; then \
+                  echo "netlist: PASS, $(2)/net/$(DESIGN).v, a copy of $(1), equals the RTL with scan_en low"; \
+                else \
+                  echo "netlist: FAIL, $(2)/net/$(DESIGN).v, a copy of $(1), is not proved equal to the RTL"; false; \
+                fi
+
+handoff-check-netlist:
+	@$(call show_run,$(call prove_netlist,$(HANDOFF_NETLIST),$(HANDOFF_EQUIVALENCE_DIR)),$(HANDOFF_CHECK_DIR)/$@.log)
+	@touch $(HANDOFF_CHECK_DIR)/$@.pass
+
+handoff-equivalence:
+	$(call equivalence_reference)
+	$(call equivalence,$(BUILD)/net/$(DESIGN).v)
+
+# SDC OF EACH MODE
+# A fresh session on the hand-off netlist with the slow Liberty and the
+# hand-off parasitics.
+$(HANDOFF_SDC_CHECKS): handoff-check-sdc-%:
+	@$(call show_run,CHECK_NETLIST=$(HANDOFF_NETLIST) CHECK_SDC=$(HANDOFF_DIR)/$(DESIGN)_$*.sdc SPEF=$(HANDOFF_SPEF) \
+	  CHECK_LIBS="$(SLOW_LIBS)" LAYOUT_LEFS="$(LAYOUT_LEFS)" $(call run_layout_script,scripts/check_sdc_view.tcl),$(HANDOFF_CHECK_DIR)/$@.log)
+	@touch $(HANDOFF_CHECK_DIR)/$@.pass
+
+# LIBERTY OF EACH CORNER
+# Flat port timing of the routed database with its parasitics and the
+# functional SDC, one corner in a session, against the corner's model.
+$(HANDOFF_LIBERTY_CHECKS): handoff-check-liberty-%:
+	@$(call show_run,IN_DB=$(HANDOFF_DB) SPEF=$(HANDOFF_SPEF) CHECK_SDC=$(FUNC_SDC) CHECK_CORNER=$* \
+	  CHECK_LIBS="$(call corner_libs,$*)" OUT_CSV=$(HANDOFF_CHECK_DIR)/flat_$*.csv \
+	  $(call run_layout_script,scripts/port_timing.tcl) && \
+	  $(PYTHON) scripts/compare_timing_model.py --lib $(HANDOFF_DIR)/$(DESIGN)_$*.lib --flat $(HANDOFF_CHECK_DIR)/flat_$*.csv \
+	  --corner $* --sdc $(SDC_FILES) --limit $(MODEL_OPTIMISM_LIMIT_PS) --pessimism-limit $(MODEL_PESSIMISM_LIMIT_PS) \
+	  --out $(HANDOFF_CHECK_DIR)/model_$*.csv,$(HANDOFF_CHECK_DIR)/$@.log)
+	@touch $(HANDOFF_CHECK_DIR)/$@.pass
+
+# MANIFEST
+# $(call check_manifest,FOLDER,MANIFEST) holds MANIFEST to the views in
+# FOLDER: the views that make handoff writes, each with its sha256.
+check_manifest = if [ "$$(tail -n +2 $(2) | awk '{print $$2}' | xargs)" != "$(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_VIEWS))" ]; then \
+                   echo "manifest: FAIL $(2) does not list exactly the views $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_VIEWS))"; false; \
+                 elif ! tail -n +2 $(2) | (cd $(1) && sha256sum --check --strict -); then \
+                   echo "manifest: FAIL a view in $(1) is not the one that $(2) names"; false; \
+                 else \
+                   echo "manifest: PASS, $(2) holds the sha256 of every view"; \
+                 fi
+
+handoff-check-manifest:
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@$(call show_run,$(call check_manifest,$(HANDOFF_DIR),$(HANDOFF_DIR)/MANIFEST.txt),$(HANDOFF_CHECK_DIR)/$@.log)
+	@touch $(HANDOFF_CHECK_DIR)/$@.pass

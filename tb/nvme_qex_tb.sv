@@ -115,7 +115,9 @@ module nvme_qex_tb;
   int    cycle;                 // rising edges so far
   int    watchdog_cycles;
   bit    failed;
-  bit    monitors_on;           // outputs are judged once the first reset has acted
+  bit    monitors_on;           // core outputs are judged once the first core reset has acted
+  bit    ctl_monitors_on;       // control outputs, once the first control reset has acted
+  bit    random_start;          // +start=random: the block starts from random flop values
   bit    bench_ready = 1'b0;    // set once the bench state is initialised
   int    branches_done;         // branches of a fork that have finished
 
@@ -1510,7 +1512,7 @@ module nvme_qex_tb;
     if (!ctl_edge) begin
       return;
     end
-    if (ctl_in_reset || !monitors_on) begin
+    if (ctl_in_reset || !ctl_monitors_on) begin
       axi_aw_open   = 0;
       axi_w_open    = 0;
       axi_ar_open   = 0;
@@ -4582,6 +4584,28 @@ module nvme_qex_tb;
     wait_idle(4000);
     final_checks();
     report_run("repeated CQ entry");
+
+    // UPPER ROW BITS
+    // As over every bank and row above, but in rows 0, 16, 32 and so on
+    // (window offsets with bits 8 to 5 clear), so that between the two cases
+    // every row bit of every bank is written and read both set and clear.
+    // Reads run with nothing outstanding and are judged exactly, and one
+    // read LBA in ten is corrupted, so its record must carry the version
+    // that the bench holds for it.
+    watchdog_cycles = cycle + 60000;
+    device_defaults();
+    configure(random_word(), 32'h0000_6000, 32'h0000_00F0, 32'h1E1F, 100, 256);
+    start_run();
+    wait_idle(40000);
+    corrupt_pct = 10;
+    start_polling();
+    configure(steady_seed(random_word(), 32'h0000_FFFF, 32'h0000_00F0, 32'h1E1F, 60, 0, 0),
+              32'h0000_FFFF, 32'h0000_00F0, 32'h1E1F, 60, 256);
+    start_run();
+    wait_idle(40000);
+    stop_polling();
+    final_checks();
+    report_run("read back over the upper row bits");
   endtask
 
   function automatic int pending_at(input int offset);
@@ -4708,8 +4732,8 @@ module nvme_qex_tb;
 
   // START OF A RUN
   task automatic init_bench();
-    core_rst_n     = 1'b0;
-    ctl_rst_n      = 1'b0;
+    core_rst_n     = random_start;
+    ctl_rst_n      = random_start;
     sq_ready       = 1'b0;
     cq_valid       = 1'b0;
     cq_data        = '0;
@@ -4736,6 +4760,7 @@ module nvme_qex_tb;
     cycle             = 0;
     failed            = 1'b0;
     monitors_on       = 1'b0;
+    ctl_monitors_on   = 1'b0;
     watchdog_cycles   = 400000;
     core_low_edges    = 0;
     core_high_edges   = 0;
@@ -4815,14 +4840,147 @@ module nvme_qex_tb;
   // judged once the reset has acted.
   task automatic power_up();
     wait_cycles(CORE_RESET_MIN);
-    core_rst_n  = 1'b1;
-    ctl_rst_n   = 1'b1;
-    monitors_on = 1'b1;
+    core_rst_n      = 1'b1;
+    ctl_rst_n       = 1'b1;
+    monitors_on     = 1'b1;
+    ctl_monitors_on = 1'b1;
     wait_core_open();
     wait_ctl_open();
     while (!phase_locked) begin
       @(negedge clk);
     end
+  endtask
+
+  // RANDOM START
+  // Every output of a domain, data buses included, must be known once its
+  // reset has acted.
+  task automatic check_known_outputs(input bit core, input bit control, input string when);
+    string unknown;
+    unknown = "";
+    if (core) begin
+      if ($isunknown(sq_valid))  unknown = {unknown, " sq_valid"};
+      if ($isunknown(sq_data))   unknown = {unknown, " sq_data"};
+      if ($isunknown(cq_ready))  unknown = {unknown, " cq_ready"};
+      if ($isunknown(fr_ready))  unknown = {unknown, " fr_ready"};
+      if ($isunknown(wd_tvalid)) unknown = {unknown, " wd_tvalid"};
+      if ($isunknown(wd_tdata))  unknown = {unknown, " wd_tdata"};
+      if ($isunknown(wd_tlast))  unknown = {unknown, " wd_tlast"};
+      if ($isunknown(wd_tuser))  unknown = {unknown, " wd_tuser"};
+      if ($isunknown(rd_tready)) unknown = {unknown, " rd_tready"};
+      if ($isunknown(ctl_phase)) unknown = {unknown, " ctl_phase"};
+      if ($isunknown(scan_out))  unknown = {unknown, " scan_out"};
+    end
+    if (control) begin
+      if ($isunknown(s_axil_awready)) unknown = {unknown, " s_axil_awready"};
+      if ($isunknown(s_axil_wready))  unknown = {unknown, " s_axil_wready"};
+      if ($isunknown(s_axil_bvalid))  unknown = {unknown, " s_axil_bvalid"};
+      if ($isunknown(s_axil_bresp))   unknown = {unknown, " s_axil_bresp"};
+      if ($isunknown(s_axil_arready)) unknown = {unknown, " s_axil_arready"};
+      if ($isunknown(s_axil_rvalid))  unknown = {unknown, " s_axil_rvalid"};
+      if ($isunknown(s_axil_rdata))   unknown = {unknown, " s_axil_rdata"};
+      if ($isunknown(s_axil_rresp))   unknown = {unknown, " s_axil_rresp"};
+      if ($isunknown(irq))            unknown = {unknown, " irq"};
+    end
+    if (unknown != "") begin
+      fail($sformatf("outputs unknown %s:%s", when, unknown));
+    end
+  endtask
+
+  // One reset from the first falling clock edge, at exactly the given
+  // length. The pins start high, because a pin held low from time zero has
+  // no falling edge, and the synchronizer would then act one edge late.
+  // Each domain's outputs are judged from the edge that takes its reset,
+  // because before that the block still shows its random state.
+  task automatic first_reset(input bit core, input bit control, input int length);
+    @(negedge clk);
+    if (core) begin
+      core_rst_n = 1'b0;
+    end
+    if (control) begin
+      ctl_rst_n = 1'b0;
+    end
+    repeat (length) begin
+      @(negedge clk);
+      if (core && core_in_reset && !monitors_on) begin
+        monitors_on = 1'b1;
+        note("core reset taken");
+      end
+      if (control && ctl_in_reset && !ctl_monitors_on) begin
+        ctl_monitors_on = 1'b1;
+        note("control reset taken");
+      end
+    end
+    core_rst_n = 1'b1;
+    ctl_rst_n  = 1'b1;
+    if ((core && !monitors_on) || (control && !ctl_monitors_on)) begin
+      fail("reset from the random start never taken");
+    end
+  endtask
+
+  task automatic core_first_reset();
+    first_reset(1'b1, 1'b0, CORE_RESET_MIN);
+    while (core_in_reset) begin
+      @(negedge clk);
+    end
+    check_known_outputs(1'b1, 1'b0, "at the release of the core reset");
+    wait_core_open();
+    check_known_outputs(1'b1, 1'b0, "after the shadow sweep");
+  endtask
+
+  task automatic ctl_first_reset();
+    first_reset(1'b0, 1'b1, CTL_RESET_MIN);
+    wait_ctl_open();
+    check_known_outputs(1'b0, 1'b1, "after the control reset");
+  endtask
+
+  // The bench cannot set the block's state, so the simulator starts every
+  // flop and memory of the block from random values (or all ones or zeros).
+  // The reset that the test names comes first, from that state. A domain
+  // that it leaves unreset is reset alone afterwards, so that traffic starts
+  // from a known state. Without a joint reset the control clock phase is
+  // judged from the first control edge after both resets. The test's own
+  // cases begin with a reset in mid-traffic, which would hide what the
+  // start left behind, so traffic over the whole window is judged first.
+  task automatic power_up_random();
+    note($sformatf("random start, %s first", test_name));
+    case (test_name)
+      "reset_core": begin
+        core_first_reset();
+        ctl_first_reset();
+      end
+      "reset_ctl": begin
+        ctl_first_reset();
+        core_first_reset();
+      end
+      default: begin
+        first_reset(1'b1, 1'b1, CORE_RESET_MIN);
+        while (core_in_reset) begin
+          @(negedge clk);
+        end
+        check_known_outputs(1'b1, 1'b0, "at the release of the joint reset");
+        wait_core_open();
+        wait_ctl_open();
+        check_known_outputs(1'b1, 1'b1, "after the joint reset");
+      end
+    endcase
+    if (!phase_locked && phase_restarts == 0) begin
+      while (!ctl_edge) begin
+        @(negedge clk);
+      end
+      phase_locked = 1'b1;
+    end
+    while (!phase_locked) begin
+      @(negedge clk);
+    end
+    check_known_outputs(1'b1, 1'b1, "before traffic");
+
+    watchdog_cycles = cycle + 40000;
+    device_defaults();
+    configure(random_word(), MIX_RESET, 32'h0000_0070, WINDOW_RESET, 200, 48);
+    start_run();
+    wait_idle(20000);
+    final_checks();
+    report_run("traffic after the random start");
   endtask
 
   // Each test runs in a process of its own, which keeps the simulator's
@@ -4946,8 +5104,15 @@ module nvme_qex_tb;
   end
 
   initial begin
-    int seed;
+    int    seed;
+    string start;
+    start = "reset";
+    void'($value$plusargs("start=%s", start));
+    random_start = (start == "random");
     init_bench();
+    if (start != "random" && start != "reset") begin
+      fail($sformatf("unknown start %s", start));
+    end
     test_code = 0;
     test_done = 1'b0;
     test_name = "workload";
@@ -4961,7 +5126,11 @@ module nvme_qex_tb;
     if (test_number(test_name) == 0) begin
       fail($sformatf("unknown test %s", test_name));
     end
-    power_up();
+    if (random_start) begin
+      power_up_random();
+    end else begin
+      power_up();
+    end
     test_code = test_number(test_name);
     -> test_start;
     wait (test_done);

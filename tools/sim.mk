@@ -24,7 +24,7 @@ SIM_BINARY      := $(SIM_BUILD)/verilator/V$(SIM_TOP)
 POPPY       ?= poppy
 POPPY_FLAGS := --timescale 1ns/1ps --top $(SIM_TOP) --threads 1 --build-threads $(SIM_THREADS)
 
-.PHONY: bench bench-one bench-poppy bench-random-start model-vectors
+.PHONY: bench bench-one bench-poppy bench-random-start bench-random-starts model-vectors
 
 $(SIM_BINARY): $(SIM_SOURCES) tools/sim.mk design.json
 	@mkdir -p $(@D)
@@ -69,14 +69,59 @@ bench-poppy:
 
 # The bench cannot set the block's state, so a random start state comes from
 # the simulator: here the block runs in two states from random flop values,
-# checked against a four-state run. Gate-level sign-off runs also start from
-# random states and from all ones.
+# checked against a four-state run. START is random:N, 1 (all ones) or 0 (all
+# zeros). Gate-level sign-off runs also start from random states and from all
+# ones.
+START ?= random:$(SEED)
+
 bench-random-start:
 	@mkdir -p $(SIM_BUILD)/poppy
-	$(POPPY) sim $(POPPY_FLAGS) --seed $(SEED) --two-state=random:$(SEED) --two-state-module nvme_qex \
-	  $(SIM_SOURCES) +test=$(TEST) +seed=$(SEED) +period_ns=$(SIM_PERIOD) \
+	$(POPPY) sim $(POPPY_FLAGS) --seed $(SEED) --two-state=$(START) --two-state-module nvme_qex \
+	  $(SIM_SOURCES) +test=$(TEST) +start=random +seed=$(SEED) +period_ns=$(SIM_PERIOD) \
 	  > $(SIM_BUILD)/poppy/$(TEST)-random-start.log 2>&1; \
 	  $(call poppy_verdict,$(SIM_BUILD)/poppy/$(TEST)-random-start.log)
+
+# Each reset run from every start in RANDOM_STARTS, one run each; a run begins
+# with the reset that its test names. A failing run shows its first failure
+# and the assertions that fired in the design, with the times of the first
+# and the last.
+# Seeds 21 and 65 start the core synchronizer and the shadow sweep so that the
+# first core reset finds the sweep already marked as in reset and does not
+# restart it (with CLEARING set and clear), a branch that only a random start
+# reaches. That was found for this simulator and RTL; a change to either can
+# move it to other seeds.
+RANDOM_STARTS      ?= $(foreach seed,1 2 3 4 5 6 7 8 21 65,random:$(seed)) 1 0
+RANDOM_START_TESTS ?= reset_core reset_ctl reset_both
+
+bench-random-starts:
+	@mkdir -p $(SIM_BUILD)/poppy
+	@status=0; total=$$(date +%s.%N); \
+	for start in $(RANDOM_STARTS); do \
+	  seed=$${start#random:}; \
+	  case $$start in random:*) ;; *) seed=1 ;; esac; \
+	  for test in $(RANDOM_START_TESTS); do \
+	    name=$$test-$$(echo $$start | tr -d ':'); \
+	    log=$(SIM_BUILD)/poppy/$$name.log; \
+	    begin=$$(date +%s.%N); \
+	    $(POPPY) sim $(POPPY_FLAGS) --seed $$seed --two-state=$$start --two-state-module nvme_qex \
+	      $(SIM_SOURCES) +test=$$test +start=random +seed=$$seed +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	    rc=$$?; \
+	    seconds=$$(echo "$$(date +%s.%N) - $$begin" | bc); \
+	    last=$$(grep -v '^- ' $$log | tail -1); \
+	    if [ $$rc -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
+	      printf '%-22s PASS %6.2f s\n' $$name $$seconds; \
+	    else \
+	      printf '%-22s FAIL %6.2f s  %s\n' $$name $$seconds \
+	        "$$(grep -h -m1 'BENCH FAIL' $$log || grep -h -m1 '^ERROR' $$log || echo "$$last")"; \
+	      awk '/^ERROR/ { place = $$2 } \
+	           /^ +Time:/ && place != "" { if (!(place in first)) { first[place] = $$2; order[++n] = place } last[place] = $$2; count[place]++; place = "" } \
+	           END { for (i = 1; i <= n; i++) printf "    %s fired %d times, from %s to %s ps\n", order[i], count[order[i]], first[order[i]], last[order[i]] }' $$log; \
+	      status=1; \
+	    fi; \
+	  done; \
+	done; \
+	printf 'all random-start runs: %.1f s\n' $$(echo "$$(date +%s.%N) - $$total" | bc); \
+	exit $$status
 
 model-vectors:
 	$(PYTHON) model/qex_model.py --out tests/cases

@@ -253,6 +253,7 @@ early: $(PLACE_DB)
 
 # CONTINUOUS INTEGRATION
 # Mutants run since the bench first passed, and coverage since RTL freeze.
+# The reset tests also run from random start states, all ones and all zeros.
 # The run has a folder of its own, because a run empties its folder.
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
@@ -264,7 +265,7 @@ ci-signoff:
 floorplan-check: $(PLACE_DB)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --netlist $(SYNTH_NETLIST)
 
-ci: ci-signoff ci-flow floorplan-check equivalence early
+ci: ci-signoff bench-random-starts ci-flow floorplan-check equivalence early
 
 
 # BUMP SOURCES

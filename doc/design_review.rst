@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and saw only the requirements and the plan. Each finding below came with a
 failing case, and the plan was corrected for each. A second review of the
-plan added cases 10 to 14. The last column names the bench run, model check
+plan added cases 10 to 14. Cases 15 to 18 came later, from sign-off runs, a
+random-start probe, the ordering model and the mutant check, and are kept
+here with the same columns. The last column names the bench run, model check
 or flow run in this repository that covers the case.
 
 .. list-table::
@@ -144,3 +146,50 @@ or flow run in this repository that covers the case.
        read data are discarded until software writes START. The device's
        queues must be reset before that START.
      - bench ``test=reset_core``
+   * - 15
+     - The layout timed port hold at FF against a reference register that
+       it chose over both corners and before any parasitics were read. Its
+       clock came 10 ps later at FF than the register that sign-off's
+       fast-corner run takes, so the ECO session read 9.8 ps more hold slack
+       than sign-off on the worst 100 endpoints, and padded every end under
+       10 ps to reach +2.9 ps at sign-off.
+     - medium
+     - The layout chooses the reference register as a session of the fast
+       corner alone does, once its parasitics are read, and repairs hold to
+       6 ps in every stage. Sign-off hold at FF is +8.0 ps in both modes with
+       1,472 ECO cells.
+     - ``make hold-correlation`` (within 1 ps on the worst 100 endpoints of
+       each mode); runs 06 and 07
+   * - 16
+     - From a random start state, the tracker, generator, shadow and
+       completion matcher assertions fired in the first cycles, before any
+       reset had acted, on state that the specification leaves open.
+     - low
+     - Each assertion waits until its domain's synchronized reset has acted.
+       The netlist is unchanged.
+     - ``make bench-random-starts`` (three reset tests from 10 random seeds,
+       all ones and all zeros, in CI)
+   * - 17
+     - The pipeline ordering model stalled ``cq_ready`` on a shadow bank
+       conflict, while the RTL withdraws the update and retries it, so the
+       retry was not model-checked.
+     - medium
+     - The pipeline model now follows the RTL: the shadow refuses an update
+       in the RTL's two cases, the refused ID waits in the retry map, and the
+       retry reads the table word and status again once no CQ entry holds
+       port 0. It found no fault in the RTL. Every rule that it turned off
+       gave a counterexample, and each became a bench case. The specification
+       gives the retry's release latency.
+     - ``make model`` (runs ``pipeline-words``, ``pipeline-banks``,
+       ``pipeline-retry``, ``pipeline-drain``); bench ``test=ordering``
+   * - 18
+     - Mutant 22 of the default draw moves every access of shadow bank 2,
+       the clearing sweep aside, from row r to row r ^ 4. The sweep writes
+       every row first, so no port can tell the mutant from the design, and
+       it survives every run.
+     - low
+     - None in the design. The bench adds a read-back over rows 0, 16, ...
+       240 of every bank with corrupted data that must be logged, so that
+       every row bit of every bank is written and read both set and clear.
+       The mutant stays a listed survivor (29 of 30 caught).
+     - bench ``test=ordering``; mutant check, run 07

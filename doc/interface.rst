@@ -76,7 +76,9 @@ port                    dir    clock   content
 ``irq``                 out    ctl     level interrupt
 ``scan_en``             in     core    scan shift enable (0 in functional use)
 ``scan_in[15:0]``       in     core    scan chain inputs
-``scan_out[15:0]``      out    core    scan chain outputs (0 in functional use)
+``scan_out[15:0]``      out    core    scan chain outputs. The RTL ties them
+                                       to 0, and the laid-out block drives the
+                                       last flop of each chain in every mode.
 ======================  =====  ======  ========================================
 
 Every input is registered inside the block, and every output comes from a
@@ -405,7 +407,11 @@ While a domain is in reset its ports show: ``sq_valid``, ``cq_ready``,
 ``fr_ready``, ``wd_tvalid`` and ``rd_tready`` low (core), and
 ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
 ``s_axil_bvalid``, ``s_axil_rvalid`` and ``irq`` low (control). The core
-ports also stay closed while CLEARING is set.
+ports also stay closed while CLEARING is set. The data that goes with a valid
+(``sq_data``, ``wd_tdata``, ``wd_tuser``, ``s_axil_bresp``, ``s_axil_rdata``
+and ``s_axil_rresp``) is defined only while its valid is high, and is not
+reset: from an unknown start it stays unknown until the first transfer.
+``ctl_phase`` is defined from the end of the first joint reset.
 
 After a core reset, and until software writes START, the block discards
 what the device still sends for the commands that it issued before the
@@ -446,6 +452,19 @@ in one cycle                                ID's state before the CQ entry.
 CQ entry and the last read LBA of one ID    Either order frees the ID once.
 CQ entry for a write and a new command      The release counts from the CQ
 overlapping it                              entry's cycle (latency above).
+CQ entries of writes or deallocates up to   The later update is retried when
+two edges apart on one shadow bank (bank    it writes part of a word in a bank
+offset[4:2], row offset[12:5])              that the update two edges ahead
+                                            writes at another row, or at the
+                                            same row while the update one edge
+                                            ahead writes that bank at another
+                                            row. A retried update is released
+                                            five cycles late or more, and one
+                                            cycle later for each CQ entry
+                                            taken at consecutive edges from
+                                            the fifth edge after its own.
+                                            Later completions may release
+                                            first. ``cq_ready`` stays high.
 CLEAR_COUNTERS and a counted event          the event is lost
 CLEAR_ERRORS and a new record               the record is kept
 ERRLOG_HI read (pop) and a new record       the pop frees room for it

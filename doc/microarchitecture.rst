@@ -147,13 +147,16 @@ good write sets {written, version} on its LBAs, a good deallocate
 ``qex_shadow`` takes updates with ``up_valid`` and ``up_ready`` and reports
 each one with ``up_done`` (and its tag) in the cycle in which its last word
 is presented for write to the SRAM, at most three cycles after it was taken.
-Updates complete in order. ``qex_cqmatch`` drives ``rel_valid`` in the same
-cycle as ``up_done`` and returns the ID with ``free_valid``. ``up_ready`` depends on the update offered: a partial word whose bank will
-be written at another row in the next cycle, or whose forwarded word would be
-overwritten, is refused. ``qex_cqmatch`` then withdraws the update and reads
-the table for that ID again later (a 256-bit retry map, served in a cycle
-with no new CQ entry), because the CQ port is never stalled. Only contended
-releases are delayed by this. A checker read (``ck_req``) may be refused
+Updates that are taken complete in the order taken. ``qex_cqmatch`` drives
+``rel_valid`` in the same cycle as ``up_done`` and returns the ID with
+``free_valid``. ``up_ready`` depends on the update offered: a partial word
+whose bank will be written at another row in the next cycle, or whose
+forwarded word would be overwritten, is refused. ``qex_cqmatch`` then
+withdraws the update and reads the table for that ID again later (a 256-bit
+retry map, served in a cycle with no new CQ entry), because the CQ port is
+never stalled. A withdrawn update therefore completes after later ones, at
+E11 of its CQ entry or later instead of E6. Only contended releases are
+delayed by this. A checker read (``ck_req``) may be refused
 (``ck_gnt`` low) while updates use the bank.
 ``ck_sig`` arrives in a fixed cycle after the grant and reflects every update
 whose ``up_done`` was at or before the grant cycle.

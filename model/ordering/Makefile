@@ -1,5 +1,5 @@
 BUILD ?= ../../build/model
-THREADS := 2
+THREADS := 4
 RUMUR := rumur
 CC := gcc
 CFLAGS := -std=c11 -O2 -mcx16
@@ -7,21 +7,24 @@ CFLAGS := -std=c11 -O2 -mcx16
 # RUNS
 # Each run is the model with some constants set: NAME.set lists them.
 MESSAGES_RUNS := messages-order messages-data messages-reset
-PIPELINE_RUNS := pipeline-words pipeline-banks
+PIPELINE_RUNS := pipeline-words pipeline-banks pipeline-retry pipeline-drain
 RUNS := $(MESSAGES_RUNS) $(PIPELINE_RUNS)
 
 messages-order.set := CHECK_DATA=false ALL_RANGES=false DEALLOCATE_ON=false
 messages-data.set := ALL_RANGES=false SLOT_COUNT=1 READS_OVER_OBSERVED=true LOSE_DATA=false DEADLOCK_CHECK=false
 messages-reset.set := CHECK_DATA=false ALL_RANGES=false DEALLOCATE_ON=false SLOT_COUNT=1 LOSE_DATA=false CORE_RESET=true
-pipeline-words.set := COMMAND_LIMIT=4 DELAY_CYCLES=false ALL_RANGES=false DEALLOCATE_ON=false FAILURES_ON=false
-pipeline-banks.set := COMMAND_LIMIT=4 DELAY_CYCLES=false DEALLOCATE_ON=false FAILURES_ON=false BANK_COUNT=1 SPAN_WORDS=false
+pipeline-words.set := COMMAND_LIMIT=4 DRAIN_CHECK=false DELAY_CYCLES=false ALL_RANGES=false DEALLOCATE_ON=false FAILURES_ON=false
+pipeline-banks.set := COMMAND_LIMIT=4 DRAIN_CHECK=false DELAY_CYCLES=false DEALLOCATE_ON=false FAILURES_ON=false BANK_COUNT=1 SPAN_WORDS=false
+pipeline-drain.set := COMMAND_LIMIT=3 DELAY_CYCLES=false DEALLOCATE_ON=false FAILURES_ON=false BANK_COUNT=1 SPAN_WORDS=false
+pipeline-retry.set := ID_COUNT=3 ENTRY_COUNT=3 COMMAND_LIMIT=4 DRAIN_CHECK=false READS_ON=false DEALLOCATE_ON=false FAILURES_ON=false BANK_COUNT=1 SPAN_WORDS=false
 
 # COUNTEREXAMPLES
-# Each turns one rule back to its first reading and must fail.
+# Each turns one rule back to its first reading, or one rule of the RTL off,
+# and must fail.
 CEX_RUNS := cex-duplicate-cq cex-data-after-timeout cex-counter-at-query \
             cex-lapped-lba cex-start-before-queue-reset \
-            cex-forward-cycle-6-only cex-other-word-read cex-release-wins \
-            cex-issuing-slot-in-mask cex-read-taken-at-cycle-0
+            cex-forward-from-b-only cex-other-row-taken cex-overwritten-forward \
+            cex-release-wins cex-issuing-slot-in-mask
 
 cex-duplicate-cq.base := messages-order
 cex-duplicate-cq.set := DUPLICATE_CQ=true
@@ -33,16 +36,16 @@ cex-lapped-lba.base := messages-data
 cex-lapped-lba.set := STALE_ON_LAPPED_LBA=true
 cex-start-before-queue-reset.base := messages-reset
 cex-start-before-queue-reset.set := START_BEFORE_QUEUE_RESET=true
-cex-forward-cycle-6-only.base := pipeline-words
-cex-forward-cycle-6-only.set := FORWARD_FROM_CYCLE_7=false
-cex-other-word-read.base := pipeline-banks
-cex-other-word-read.set := STALL_ON_OTHER_WORD=false
+cex-forward-from-b-only.base := pipeline-words
+cex-forward-from-b-only.set := FORWARD_FROM_C=false
+cex-other-row-taken.base := pipeline-banks
+cex-other-row-taken.set := REFUSE_OTHER_ROW=false
+cex-overwritten-forward.base := pipeline-retry
+cex-overwritten-forward.set := REFUSE_OVERWRITTEN=false
 cex-release-wins.base := pipeline-words
 cex-release-wins.set := ALLOCATION_WINS=false
 cex-issuing-slot-in-mask.base := pipeline-words
 cex-issuing-slot-in-mask.set := SKIP_ISSUING_SLOT=false
-cex-read-taken-at-cycle-0.base := pipeline-words
-cex-read-taken-at-cycle-0.set := READ_TAKEN_AT_CYCLE_7=false
 
 model_of = $(firstword $(subst -, ,$(1)))
 settings_of = $(if $(filter cex-%,$(1)),$($($(1).base).set) $($(1).set),$($(1).set))

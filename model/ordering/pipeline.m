@@ -19,22 +19,24 @@ const
   OBSERVED_LBA: 1;
   ALL_RANGES: true;              -- false: only [0,0], [0,1], [1,2] and [2,2]
   SPAN_WORDS: true;              -- false: no command crosses a word boundary
+  READS_ON: true;
   DEALLOCATE_ON: true;
   FAILURES_ON: true;             -- device may complete with a failed status
   COMMAND_LIMIT: 0;              -- commands the generator draws, 0 is no limit
   HOLDING_ON: true;              -- false: a command that overlaps is dropped
   SHADOW_ON: true;               -- false: no shadow words, checker or versions
-  DELAY_CYCLES: true;            -- false: skip cycles 0, 2 and 3
+  DELAY_CYCLES: true;            -- false: skip E2 on the way to the shadow
+  DRAIN_CHECK: true;             -- false: no liveness check
 
 -- RULE VARIANTS
 -- The checked configuration uses the first value of each. The second value
 -- reproduces one counterexample.
 const
-  FORWARD_FROM_CYCLE_7: true;    -- false: forward only from cycle 6
-  STALL_ON_OTHER_WORD: true;     -- false: read a bank that cycle 6 writes anyway
+  FORWARD_FROM_C: true;          -- false: a partial word takes only B's word
+  REFUSE_OTHER_ROW: true;        -- false: take a word whose bank C writes at another row
+  REFUSE_OVERWRITTEN: true;      -- false: take a word forwarded from C while A overwrites C
   ALLOCATION_WINS: true;         -- false: a release clears a bit set in the same cycle
   SKIP_ISSUING_SLOT: true;       -- false: a new command also waits on the slot that issues
-  READ_TAKEN_AT_CYCLE_7: true;   -- false: a read counts as taken in cycle 0
 
 type
   id_t: 0..ID_COUNT-1;
@@ -43,15 +45,16 @@ type
   lba_t: 0..LBA_COUNT-1;
   lane_t: 0..LANE_COUNT-1;
   word_t: 0..WORD_COUNT-1;
+  bank_t: 0..BANK_COUNT-1;
   version_t: 0..VERSION_COUNT-1;
   quarter_t: 0..QUARTER_COUNT-1;
   reads_t: 0..ID_COUNT;
   rank_t: 0..SLOT_COUNT-1;
-  stage_t: 0..7;
   new_choice_t: 0..3;                                 -- 0 is no new command
   range_choice_t: 0..LBA_COUNT * (LBA_COUNT + 1) / 2 - 1;
   cq_choice_t: 0..ID_COUNT * 2;                       -- 0 is no CQ entry
   data_choice_t: 0..ID_COUNT;                         -- 0 is no read data
+  id_set_t: array [id_t] of boolean;
 
   opcode_t: enum { READ, WRITE, DEALLOCATE };
   content_t: enum { UNWRITTEN, WRITTEN, DEALLOCATED, GARBAGE };
@@ -85,19 +88,22 @@ type
     last: lba_t;
   end;
 
+  -- command table word, ID state in the completion matcher, device and ghost
   table_t: record
-    busy: boolean;
+    busy: boolean;                             -- ID taken in the generator
     command: command_t;
     version: version_t;
     entry: entry_t;
     outstanding: boolean;
-    taken: boolean;
+    good: boolean;                             -- status of the CQ entry
+    taken: boolean;                            -- read: CQ entry taken, ID held for data
     checked: boolean;                          -- read data checked
     raced: boolean;                            -- ghost: observed LBA overlapped later
     completed: boolean;                        -- device: CQ entry sent
     sent: boolean;                             -- device: read data sent
   end;
 
+  -- one completion in a pipeline register
   completion_t: record
     valid: boolean;
     id: id_t;
@@ -122,11 +128,27 @@ var
   reads: array [quarter_t] of reads_t;
   table: array [id_t] of table_t;
 
-  -- COMPLETION PATH
-  stage: array [stage_t] of completion_t;
-  blocked: array [word_t] of boolean;          -- cycle 5: bank was written during the read
-  input: array [word_t] of shadow_word_t;      -- cycle 6: word before the merge
-  merged: array [word_t] of shadow_word_t;     -- cycle 7: word written last cycle
+  -- COMPLETION MATCHER
+  s1: completion_t;                            -- E1: ID test, table read
+  s2: completion_t;                            -- E2: table read in flight
+  s3: completion_t;                            -- E3: update offered to the shadow
+  refused: completion_t;                       -- update refused last cycle
+  retry: id_set_t;                             -- withdrawn updates
+  retry_valid: boolean;
+  retry_id: id_t;
+
+  -- SHADOW UPDATE PIPELINE
+  a: completion_t;                             -- partial words read
+  b: completion_t;                             -- merge
+  c: completion_t;                             -- write, up_done, release
+  use_c: array [bank_t] of boolean;            -- B takes C's word, not the bank's
+  rdata: array [bank_t] of shadow_word_t;      -- bank output of A's read
+  c_word: array [bank_t] of shadow_word_t;
+
+  -- ID RETURN
+  to_free: id_set_t;
+  selected: completion_t;
+  freed: completion_t;
 
   -- SHADOW AND CHECKER
   sram: array [word_t] of shadow_word_t;
@@ -137,16 +159,16 @@ var
   medium: signature_t;                         -- observed LBA
 
   -- GHOST
-  expected: array [lba_t] of signature_t;      -- last completion of each LBA
+  expected: array [lba_t] of signature_t;      -- last write-back of each LBA
 
 -- FUNCTIONS
 function command(op: opcode_t; first: lba_t; last: lba_t): command_t;
-  var a: command_t;
+  var x: command_t;
 begin
-  a.opcode := op;
-  a.first := first;
-  a.last := last;
-  return a;
+  x.opcode := op;
+  x.first := first;
+  x.last := last;
+  return x;
 end;
 
 function word_of(l: lba_t): word_t;
@@ -159,9 +181,14 @@ begin
   return l % LANE_COUNT;
 end;
 
-function bank_of(w: word_t): 0..BANK_COUNT-1;
+function bank_of(w: word_t): bank_t;
 begin
   return w % BANK_COUNT;
+end;
+
+function row_of(w: word_t): word_t;
+begin
+  return w / BANK_COUNT;
 end;
 
 function lba_in(w: word_t; n: lane_t): boolean;
@@ -169,29 +196,29 @@ begin
   return w * LANE_COUNT + n < LBA_COUNT;
 end;
 
-function overlaps(a: command_t; b: command_t): boolean;
+function overlaps(x: command_t; y: command_t): boolean;
 begin
-  return a.first <= b.last & b.first <= a.last;
+  return x.first <= y.last & y.first <= x.last;
 end;
 
-function covers(a: command_t; l: lba_t): boolean;
+function covers(x: command_t; l: lba_t): boolean;
 begin
-  return a.first <= l & l <= a.last;
+  return x.first <= l & l <= x.last;
 end;
 
-function versioned(a: command_t): boolean;
+function versioned(x: command_t): boolean;
 begin
-  return a.opcode = READ | (SHADOW_ON & covers(a, OBSERVED_LBA));
+  return x.opcode = READ | (SHADOW_ON & covers(x, OBSERVED_LBA));
 end;
 
-function touches(a: command_t; w: word_t): boolean;
+function touches(x: command_t; w: word_t): boolean;
 begin
-  return word_of(a.first) <= w & w <= word_of(a.last);
+  return word_of(x.first) <= w & w <= word_of(x.last);
 end;
 
-function is_update(a: command_t): boolean;
+function is_update(x: command_t): boolean;
 begin
-  return a.opcode != READ;
+  return x.opcode != READ;
 end;
 
 function quarter(v: version_t): quarter_t;
@@ -231,22 +258,48 @@ begin
   return n = 1 ? READ : (n = 2 ? WRITE : DEALLOCATE);
 end;
 
--- a write or deallocate in the given stage
-function updating(s: stage_t): boolean;
+-- SHADOW STAGES
+-- A stage holds an update, and its words follow from the ID's table word.
+-- The ID stays taken until after C, so the table word cannot change.
+function holds(x: completion_t; k: bank_t): boolean;
 begin
-  return stage[s].valid & is_update(table[stage[s].id].command);
+  return x.valid
+       & exists w: word_t do touches(table[x.id].command, w) & bank_of(w) = k end;
 end;
 
-function updating_word(s: stage_t; w: word_t): boolean;
+function word_in(x: completion_t; k: bank_t): word_t;
+  var r: word_t;
 begin
-  return updating(s) & touches(table[stage[s].id].command, w);
-end;
-
-function updating_bank(s: stage_t; w: word_t): boolean;
-begin
-  return exists x: word_t do
-    updating_word(s, x) & bank_of(x) = bank_of(w)
+  undefine r;
+  for w: word_t do
+    if touches(table[x.id].command, w) & bank_of(w) = k then
+      r := w;
+    end;
   end;
+  return r;
+end;
+
+-- a lane outside the window counts as not covered, so such a word is partial
+function partial(x: completion_t; k: bank_t): boolean;
+  var w: word_t;
+begin
+  if !holds(x, k) then
+    return false;
+  end;
+  w := word_in(x, k);
+  return exists n: lane_t do
+    !(lba_in(w, n) & covers(table[x.id].command, w * LANE_COUNT + n))
+  end;
+end;
+
+function row_in(x: completion_t; k: bank_t): word_t;
+begin
+  return row_of(word_in(x, k));
+end;
+
+function bank_busy(k: bank_t): boolean;
+begin
+  return holds(c, k) | partial(a, k);
 end;
 
 function result(i: id_t; good: boolean; l: lba_t): signature_t;
@@ -274,6 +327,16 @@ begin
         y[n] := result(i, good, w * LANE_COUNT + n);
       end;
     end;
+  end;
+  return y;
+end;
+
+function garbage(): shadow_word_t;
+  var y: shadow_word_t;
+begin
+  undefine y;
+  for n: lane_t do
+    y[n].state := GARBAGE;
   end;
   return y;
 end;
@@ -307,10 +370,32 @@ begin
   return n;
 end;
 
+function at(x: completion_t; i: id_t): boolean;
+begin
+  return x.valid & x.id = i;
+end;
+
+-- places in the completion path that hold an ID
+function places(i: id_t): 0..9;
+  var n: 0..9;
+begin
+  n := 0;
+  if at(s1, i) then n := n + 1; end;
+  if at(s2, i) then n := n + 1; end;
+  if at(s3, i) then n := n + 1; end;
+  if at(refused, i) then n := n + 1; end;
+  if retry[i] then n := n + 1; end;
+  if at(a, i) then n := n + 1; end;
+  if at(b, i) then n := n + 1; end;
+  if at(c, i) then n := n + 1; end;
+  if to_free[i] | at(selected, i) | at(freed, i) then n := n + 1; end;
+  return n;
+end;
 
 function in_pipeline(i: id_t): boolean;
 begin
-  return (exists s: stage_t do stage[s].valid & stage[s].id = i end)
+  return at(s1, i) | at(s2, i) | at(s3, i) | at(refused, i) | retry[i]
+       | at(a, i) | at(b, i) | at(c, i)
        | (query.valid & query.id = i) | (verdict.valid & verdict.id = i);
 end;
 
@@ -329,6 +414,23 @@ begin
     end;
   end;
   return r;
+end;
+
+function lowest_of(bits: id_set_t): id_t;
+  var r: id_t;
+begin
+  undefine r;
+  for i: id_t do
+    if bits[i] & isundefined(r) then
+      r := i;
+    end;
+  end;
+  return r;
+end;
+
+function any_of(bits: id_set_t): boolean;
+begin
+  return exists i: id_t do bits[i] end;
 end;
 
 -- VERSION ROTATION
@@ -369,8 +471,12 @@ begin
   for w: word_t do
     for n: lane_t do
       rotate_signature(sram[w][n]);
-      rotate_signature(input[w][n]);
-      rotate_signature(merged[w][n]);
+    end;
+  end;
+  for k: bank_t do
+    for n: lane_t do
+      rotate_signature(rdata[k][n]);
+      rotate_signature(c_word[k][n]);
     end;
   end;
   rotate_signature(medium);
@@ -384,6 +490,23 @@ begin
     rotate_signature(verdict.data);
     rotate_signature(verdict.shadow);
   end;
+end;
+
+function idle_completion(): completion_t;
+  var x: completion_t;
+begin
+  undefine x;
+  x.valid := false;
+  return x;
+end;
+
+function completion(i: id_t; good: boolean): completion_t;
+  var x: completion_t;
+begin
+  x.valid := true;
+  x.id := i;
+  x.good := good;
+  return x;
 end;
 
 -- START
@@ -406,13 +529,24 @@ begin
   for i: id_t do
     table[i].busy := false;
   end;
-  undefine stage;
-  for s: stage_t do
-    stage[s].valid := false;
+  s1 := idle_completion();
+  s2 := idle_completion();
+  s3 := idle_completion();
+  refused := idle_completion();
+  for i: id_t do
+    retry[i] := false;
+    to_free[i] := false;
   end;
-  undefine blocked;
-  undefine input;
-  undefine merged;
+  retry_valid := false;
+  undefine retry_id;
+  a := idle_completion();
+  b := idle_completion();
+  c := idle_completion();
+  undefine use_c;
+  undefine rdata;
+  undefine c_word;
+  selected := idle_completion();
+  freed := idle_completion();
   undefine sram;
   for w: word_t do
     for n: lane_t do
@@ -439,19 +573,18 @@ end;
 ruleset new: new_choice_t; r: range_choice_t; cq: cq_choice_t; data: data_choice_t do
   rule "cycle"
     (new = 0 ? r = 0
-             : (range_drawn(r) & (DEALLOCATE_ON | new != 3)
+             : (range_drawn(r) & (READS_ON | new != 1) & (DEALLOCATE_ON | new != 3)
                 & (COMMAND_LIMIT = 0 | drawn_count < COMMAND_LIMIT)))
     & (cq != 0 -> (table[(cq - 1) / 2].busy & !table[(cq - 1) / 2].completed
                    & (FAILURES_ON | (cq - 1) % 2 = 0)))
     & (data != 0 -> (table[data - 1].busy & table[data - 1].command.opcode = READ
                      & !table[data - 1].sent))
   ==>
-    var a: command_t;                          -- new command
+    var x: command_t;                          -- new command
     var new_on: boolean;
-    var release_on: boolean;                   -- cycle 7 frees an entry
+    var release_on: boolean;                   -- C frees an entry
     var release: entry_t;
-    var released_id: id_t;
-    var table_busy: boolean;                   -- cycle 1 owns the table port
+    var table_busy: boolean;                   -- port 0 requested
     var issue_on: boolean;
     var issue: command_t;
     var issue_slot: slot_t;
@@ -465,11 +598,23 @@ ruleset new: new_choice_t; r: range_choice_t; cq: cq_choice_t; data: data_choice
     var hold_entries: array [entry_t] of boolean;
     var hold_slots: array [slot_t] of boolean;
     var overlap: boolean;
-    var stall: boolean;                        -- cycles 0 to 4 hold
-    var next_stage: array [stage_t] of completion_t;
-    var next_blocked: array [word_t] of boolean;
-    var next_input: array [word_t] of shadow_word_t;
-    var next_merged: array [word_t] of shadow_word_t;
+    var conflict: boolean;
+    var retry_go: boolean;
+    var read_done: array [id_t] of boolean;
+    var next_s1: completion_t;
+    var next_s2: completion_t;
+    var next_s3: completion_t;
+    var next_refused: completion_t;
+    var next_retry: id_set_t;
+    var next_retry_valid: boolean;
+    var next_retry_id: id_t;
+    var next_a: completion_t;
+    var next_use_c: array [bank_t] of boolean;
+    var next_rdata: array [bank_t] of shadow_word_t;
+    var next_c_word: array [bank_t] of shadow_word_t;
+    var next_to_free: id_set_t;
+    var next_selected: completion_t;
+    var candidate: id_set_t;
     var next_query: probe_t;
     var next_verdict: probe_t;
     var query_moves: boolean;
@@ -478,14 +623,14 @@ ruleset new: new_choice_t; r: range_choice_t; cq: cq_choice_t; data: data_choice
     var cq_good: boolean;
     var data_on: boolean;
     var data_id: id_t;
-    var x: shadow_word_t;
+    var y: shadow_word_t;
+    var w: word_t;
     var i: id_t;
     var s: signature_t;
     var raced: boolean;
     var lapped: boolean;
     var compared: boolean;
     var data_accepted: boolean;
-    var cq_accepted: boolean;
     var ready: boolean;
     var best: rank_t;
   begin
@@ -501,19 +646,26 @@ ruleset new: new_choice_t; r: range_choice_t; cq: cq_choice_t; data: data_choice
 
     new_on := new != 0;
     if new_on then
-      a := command(opcode_of(new), range_first(r), range_last(r));
+      x := command(opcode_of(new), range_first(r), range_last(r));
       if COMMAND_LIMIT != 0 then
         drawn_count := drawn_count + 1;
       end;
     end;
 
-    -- RELEASE IN CYCLE 7
-    release_on := updating(7);
-    if release_on then
-      released_id := stage[7].id;
-      release := table[released_id].entry;
+    -- reads whose ID goes back, judged on this cycle's registers
+    for j: id_t do
+      read_done[j] := table[j].busy & table[j].command.opcode = READ
+                    & table[j].taken & table[j].checked;
     end;
-    table_busy := stage[1].valid;
+
+    -- RELEASE IN C
+    release_on := c.valid;
+    if release_on then
+      release := table[c.id].entry;
+    end;
+
+    -- the generator's table write yields to port 0
+    table_busy := s1.valid | retry_valid;
 
     -- HELD COMMAND ISSUE
     -- The oldest slot whose masks are clear issues, if an ID, an entry and
@@ -562,9 +714,9 @@ ruleset new: new_choice_t; r: range_choice_t; cq: cq_choice_t; data: data_choice
       overlap := false;
       for e: entry_t do
         hold_entries[e] := tracker[e].valid & !(release_on & release = e)
-                         & a.first <= tracker[e].last & tracker[e].first <= a.last;
+                         & x.first <= tracker[e].last & tracker[e].first <= x.last;
         if allocate_on then
-          if issue_entry = e & overlaps(issue, a) then
+          if issue_entry = e & overlaps(issue, x) then
             hold_entries[e] := true;
           end;
         end;
@@ -573,7 +725,7 @@ ruleset new: new_choice_t; r: range_choice_t; cq: cq_choice_t; data: data_choice
         end;
       end;
       for t: slot_t do
-        hold_slots[t] := held[t].valid & overlaps(held[t].command, a);
+        hold_slots[t] := held[t].valid & overlaps(held[t].command, x);
         if SKIP_ISSUING_SLOT & issue_from_slot then
           if issue_slot = t then
             hold_slots[t] := false;
@@ -594,11 +746,11 @@ ruleset new: new_choice_t; r: range_choice_t; cq: cq_choice_t; data: data_choice
         end;
         hold_on := HOLDING_ON & !isundefined(hold_slot);
       elsif !issue_on & !table_busy & free_id_exists()
-            & (is_update(a) -> (entry_free & !version_stall())) then
+            & (is_update(x) -> (entry_free & !version_stall())) then
         issue_on := true;
-        issue := a;
+        issue := x;
         issue_id := lowest_free_id();
-        allocate_on := is_update(a);
+        allocate_on := is_update(x);
         if allocate_on then
           undefine issue_entry;
           for e: entry_t do
@@ -611,27 +763,10 @@ ruleset new: new_choice_t; r: range_choice_t; cq: cq_choice_t; data: data_choice
       -- otherwise the generator stalls and the command is dropped
     end;
 
-    -- BANK CONFLICT STALL
-    -- A cycle 4 read of a bank that cycle 6 writes with another word has no
-    -- source, so cycles 0 to 4 wait one cycle.
-    stall := false;
-    if STALL_ON_OTHER_WORD & updating(4) then
-      for w: word_t do
-        if updating_word(4, w) & updating_bank(6, w) & !updating_word(6, w) then
-          stall := true;
-        end;
-      end;
-    end;
-
     -- CHECKER
-    -- Cycle 4 reads and cycle 6 writes take the bank first.
-    query_moves := false;
-    if query.valid then
-      query_moves := !updating_bank(6, word_of(OBSERVED_LBA))
-                   & !(updating_bank(4, word_of(OBSERVED_LBA)) & !stall);
-    end;
+    -- C's write and A's partial reads take the bank first.
+    query_moves := query.valid & !bank_busy(bank_of(word_of(OBSERVED_LBA)));
     data_accepted := data_on & (!query.valid | query_moves);
-    cq_accepted := cq_on & !(stall & stage[DELAY_CYCLES ? 0 : 1].valid);
 
     -- verdict on the word read last cycle
     if verdict.valid then
@@ -683,144 +818,162 @@ ruleset new: new_choice_t; r: range_choice_t; cq: cq_choice_t; data: data_choice
       end;
     end;
 
-    -- COMPLETION PATH
-    undefine next_stage;
-    for t: stage_t do
-      next_stage[t].valid := false;
+    -- SHADOW OFFER IN E3
+    -- A partial word is refused when its bank is written at another row in
+    -- the next cycle, or when C's word that it would take is overwritten by
+    -- the update in A.
+    undefine next_a;
+    next_a.valid := false;
+    undefine next_refused;
+    next_refused.valid := false;
+    if s3.valid then
+      conflict := exists k: bank_t do
+        partial(s3, k) & holds(b, k)
+        & ((REFUSE_OTHER_ROW & row_in(s3, k) != row_in(b, k))
+           | (REFUSE_OVERWRITTEN & holds(a, k) & row_in(a, k) != row_in(b, k)))
+      end;
+      if conflict then
+        next_refused.valid := true;
+        next_refused.id := s3.id;
+      else
+        next_a := s3;
+      end;
     end;
-    undefine next_blocked;
-    undefine next_input;
-    undefine next_merged;
 
-    -- cycle 7: release and free
-    if stage[7].valid then
-      i := stage[7].id;
-      if is_update(table[i].command) then
-        for l2: lba_t do
-          if covers(table[i].command, l2) & SHADOW_ON then
-            s := result(i, stage[7].good, l2);
-            assert same(sram[word_of(l2)][lane_of(l2)], s)
-              "entry released before its write-back";
+    -- A: partial words are read unless C writes the bank
+    undefine next_use_c;
+    undefine next_rdata;
+    for k: bank_t do
+      if partial(a, k) then
+        w := word_in(a, k);
+        next_use_c[k] := (holds(b, k) & row_in(b, k) = row_of(w))
+                       | (FORWARD_FROM_C & holds(c, k) & row_in(c, k) = row_of(w));
+        if holds(c, k) then
+          assert row_in(c, k) = row_of(w) "partial word read from a bank written at another row";
+          if !next_use_c[k] then
+            next_rdata[k] := garbage();
           end;
+        elsif !next_use_c[k] then
+          next_rdata[k] := sram[w];
         end;
-        assert !(query.valid & query.id = i) & !(verdict.valid & verdict.id = i)
-          "write ID freed while in use";
-      elsif READ_TAKEN_AT_CYCLE_7 then
+      end;
+    end;
+
+    -- B: merge into the bank's word or into C's word
+    for k: bank_t do
+      if holds(b, k) then
+        w := word_in(b, k);
+        if !partial(b, k) then
+          y := garbage();
+        elsif use_c[k] then
+          y := c_word[k];
+        else
+          y := rdata[k];
+        end;
+        next_c_word[k] := merge(y, w, b.id, b.good);
+      elsif partial(a, k) & next_use_c[k] then
+        next_c_word[k] := c_word[k];
+      else
+        undefine next_c_word[k];
+      end;
+    end;
+
+    -- C: write every word, then release the entry and return the ID
+    if c.valid then
+      i := c.id;
+      for k: bank_t do
+        if holds(c, k) then
+          sram[word_in(c, k)] := c_word[k];
+        end;
+      end;
+      for l: lba_t do
+        if covers(table[i].command, l) & SHADOW_ON then
+          expected[l] := result(i, c.good, l);
+        end;
+      end;
+    end;
+
+    -- COMPLETION MATCHER
+    -- A withdrawn update reads the table again in a cycle without a CQ
+    -- entry in E1.
+    retry_go := retry_valid & !s1.valid;
+    undefine next_s2;
+    next_s2.valid := false;
+    if s1.valid then
+      i := s1.id;
+      assert table[i].busy & table[i].outstanding "CQ entry for an ID that is not outstanding";
+      table[i].outstanding := false;
+      table[i].good := s1.good;
+      if table[i].command.opcode = READ then
         table[i].taken := true;
-      end;
-    end;
-
-    -- cycle 6: merge and write back
-    if updating(6) & SHADOW_ON then
-      i := stage[6].id;
-      for w: word_t do
-        if touches(table[i].command, w) then
-          x := merge(input[w], w, i, stage[6].good);
-          sram[w] := x;
-          next_merged[w] := x;
-        end;
-      end;
-      for l2: lba_t do
-        if covers(table[i].command, l2) then
-          expected[l2] := result(i, stage[6].good, l2);
-        end;
-      end;
-    end;
-    if stage[6].valid then
-      next_stage[7] := stage[6];
-    end;
-
-    -- cycle 5: take the word read in cycle 4, or the newer word of cycle 6 or 7
-    if updating(5) & SHADOW_ON then
-      i := stage[5].id;
-      for w: word_t do
-        if touches(table[i].command, w) then
-          if updating_word(6, w) then
-            next_input[w] := merge(input[w], w, stage[6].id, stage[6].good);
-          elsif FORWARD_FROM_CYCLE_7 & updating_word(7, w) then
-            next_input[w] := merged[w];
-          elsif blocked[w] then
-            for n: lane_t do
-              undefine next_input[w][n];
-              next_input[w][n].state := GARBAGE;
-            end;
-          else
-            next_input[w] := sram[w];
-          end;
-        end;
-      end;
-    end;
-    if stage[5].valid then
-      next_stage[6] := stage[5];
-    end;
-
-    -- cycle 4: read the shadow words; a bank that cycle 6 writes is not read
-    if !stall then
-      if updating(4) & SHADOW_ON then
-        i := stage[4].id;
-        for w: word_t do
-          if touches(table[i].command, w) then
-            next_blocked[w] := updating_bank(6, w);
-          end;
-        end;
-      end;
-      next_stage[5] := stage[4];
-      if DELAY_CYCLES then
-        next_stage[4] := stage[3];
-        next_stage[3] := stage[2];
-        next_stage[2] := stage[1];
       else
-        next_stage[4] := stage[1];
+        next_s2 := s1;
       end;
+    elsif retry_go then
+      assert table[retry_id].busy & is_update(table[retry_id].command)
+             & !table[retry_id].outstanding
+        "retry of an ID that holds no update";
+      next_s2 := completion(retry_id, table[retry_id].good);
+    end;
+
+    if DELAY_CYCLES then
+      next_s3 := s2;
     else
-      next_stage[4] := stage[4];
-      next_stage[3] := stage[3];
-      next_stage[2] := stage[2];
-      next_stage[1] := stage[1];
-      next_stage[0] := stage[0];
+      next_s3 := next_s2;
+      next_s2 := idle_completion();
     end;
 
-    -- cycle 0: test and clear the outstanding bit
-    if !stall & stage[0].valid then
-      i := stage[0].id;
-      if table[i].busy & table[i].outstanding then
-        table[i].outstanding := false;
-        next_stage[1] := stage[0];
-        if !READ_TAKEN_AT_CYCLE_7 & table[i].command.opcode = READ then
-          table[i].taken := true;
-        end;
-      else
-        error "CQ entry for an ID that is not outstanding";
-      end;
+    next_retry := retry;
+    if retry_go then
+      next_retry[retry_id] := false;
     end;
-    if cq_accepted then
+    if refused.valid then
+      next_retry[refused.id] := true;
+    end;
+    next_retry_valid := !retry_go & any_of(retry);
+    undefine next_retry_id;
+    if next_retry_valid then
+      next_retry_id := lowest_of(retry);
+    end;
+
+    undefine next_s1;
+    next_s1.valid := false;
+    if cq_on then
       table[cq_id].completed := true;
-      if DELAY_CYCLES then
-        next_stage[0].valid := true;
-        next_stage[0].id := cq_id;
-        next_stage[0].good := cq_good;
-      else
-        assert table[cq_id].busy & table[cq_id].outstanding
-          "CQ entry for an ID that is not outstanding";
-        table[cq_id].outstanding := false;
-        if !READ_TAKEN_AT_CYCLE_7 & table[cq_id].command.opcode = READ then
-          table[cq_id].taken := true;
-        end;
-        next_stage[1].valid := true;
-        next_stage[1].id := cq_id;
-        next_stage[1].good := cq_good;
-      end;
-
+      next_s1 := completion(cq_id, cq_good);
       if SHADOW_ON & is_update(table[cq_id].command) & covers(table[cq_id].command, OBSERVED_LBA) then
         medium := result(cq_id, cq_good, OBSERVED_LBA);
       end;
+    end;
+
+    -- ID RETURN
+    -- C and finished reads mark the ID, one ID is selected a cycle, and the
+    -- generator takes it back a cycle later.
+    for j: id_t do
+      candidate[j] := to_free[j] & !at(selected, j);
+    end;
+    next_to_free := candidate;
+    for j: id_t do
+      if read_done[j] then
+        next_to_free[j] := true;
+        table[j].taken := false;
+      end;
+    end;
+    if c.valid then
+      next_to_free[c.id] := true;
+    end;
+    undefine next_selected;
+    next_selected.valid := false;
+    if any_of(candidate) then
+      next_selected.valid := true;
+      next_selected.id := lowest_of(candidate);
     end;
 
     -- ISSUE
     if issue_on then
       for j: id_t do
         assert !(table[j].busy & is_update(table[j].command) & overlaps(table[j].command, issue)
-                 & !(stage[7].valid & stage[7].id = j))
+                 & !at(c, j) & !to_free[j] & !at(selected, j) & !at(freed, j))
           "issue overlaps a write or deallocate in flight";
       end;
       if issue_from_slot then
@@ -932,34 +1085,46 @@ ruleset new: new_choice_t; r: range_choice_t; cq: cq_choice_t; data: data_choice
     if hold_on then
       held[hold_slot].rank := held_count();
       held[hold_slot].valid := true;
-      held[hold_slot].command := a;
+      held[hold_slot].command := x;
       held[hold_slot].entries := hold_entries;
       held[hold_slot].slots := hold_slots;
     end;
 
-    stage := next_stage;
-    blocked := next_blocked;
-    input := next_input;
-    merged := next_merged;
+    -- ID FREE
+    -- The generator takes the returned ID at the end of this cycle.
+    if freed.valid then
+      i := freed.id;
+      assert table[i].busy & !in_pipeline(i) "ID freed while in use";
+      if table[i].command.opcode = READ then
+        reads[quarter(table[i].version)] := reads[quarter(table[i].version)] - 1;
+      end;
+      undefine table[i];
+      table[i].busy := false;
+    end;
+
+    -- REGISTERS
+    s1 := next_s1;
+    s2 := next_s2;
+    s3 := next_s3;
+    refused := next_refused;
+    retry := next_retry;
+    retry_valid := next_retry_valid;
+    if retry_valid then
+      retry_id := next_retry_id;
+    else
+      undefine retry_id;
+    end;
+    c := b;
+    b := a;
+    a := next_a;
+    use_c := next_use_c;
+    rdata := next_rdata;
+    c_word := next_c_word;
+    freed := selected;
+    selected := next_selected;
+    to_free := next_to_free;
     query := next_query;
     verdict := next_verdict;
-
-    -- ID FREE
-    -- The write in cycle 7 and a read that is taken and checked give up
-    -- their IDs at the end of the cycle.
-    if release_on then
-      undefine table[released_id];
-      table[released_id].busy := false;
-    end;
-    for j: id_t do
-      if table[j].busy & table[j].command.opcode = READ & table[j].taken
-         & table[j].checked then
-        assert !in_pipeline(j) "read ID freed while in use";
-        reads[quarter(table[j].version)] := reads[quarter(table[j].version)] - 1;
-        undefine table[j];
-        table[j].busy := false;
-      end;
-    end;
 
     if counter = QUARTER_SIZE then
       rotate();
@@ -973,22 +1138,43 @@ invariant "no lost shadow update"
     same(sram[word_of(l)][lane_of(l)], expected[l])
   end;
 
+invariant "lanes outside the window stay unwritten"
+  forall w: word_t do forall n: lane_t do
+    !lba_in(w, n) -> sram[w][n].state = UNWRITTEN
+  end end;
+
+invariant "every update has one place in the completion path"
+  forall i: id_t do places(i) <= 1 end;
+
+invariant "a withdrawn update keeps its ID and entry"
+  forall i: id_t do
+    (retry[i] | at(refused, i)) ->
+      (table[i].busy & is_update(table[i].command) & !table[i].outstanding
+       & tracker[table[i].entry].valid)
+  end;
+
+invariant "a retry names a withdrawn update"
+  retry_valid -> retry[retry_id];
+
 invariant "every valid entry has one owner"
   forall e: entry_t do
     tracker[e].valid ->
       (exists i: id_t do
          table[i].busy & is_update(table[i].command) & table[i].entry = e
+         & !to_free[i] & !at(selected, i) & !at(freed, i)
        end)
   end;
 
 invariant "every write in flight owns its entry"
   forall i: id_t do
-    (table[i].busy & is_update(table[i].command)) ->
+    (table[i].busy & is_update(table[i].command)
+     & !to_free[i] & !at(selected, i) & !at(freed, i)) ->
       (tracker[table[i].entry].valid
        & tracker[table[i].entry].first = table[i].command.first
        & tracker[table[i].entry].last = table[i].command.last
        & forall j: id_t do
-           (j != i & table[j].busy & is_update(table[j].command))
+           (j != i & table[j].busy & is_update(table[j].command)
+            & !to_free[j] & !at(selected, j) & !at(freed, j))
              -> table[j].entry != table[i].entry
          end)
   end;
@@ -1012,34 +1198,50 @@ invariant "every slot bit names an older held command"
       (held[u].valid & held[u].rank < held[t].rank & overlaps(held[u].command, held[t].command))
   end end;
 
+liveness "the block can drain"
+  !DRAIN_CHECK
+  | (held_count() = 0 & !query.valid & !verdict.valid
+     & forall i: id_t do !table[i].busy end);
+
 -- COVER
-cover "completions in cycles 5 and 6 share a word"
-  updating(5) & updating(6)
-  & exists w: word_t do updating_word(5, w) & updating_word(6, w) end;
+-- a refusal needs two words in one bank
+cover "an update is refused"
+  BANK_COUNT > 1 | refused.valid;
 
-cover "completions in cycles 5 and 7 share a word"
-  updating(5) & updating(7)
-  & exists w: word_t do updating_word(5, w) & updating_word(7, w) end;
+cover "a withdrawn update reads the table again"
+  BANK_COUNT > 1 | (retry_valid & !s1.valid);
 
-cover "a cycle 5 word was blocked by a write"
-  updating(5) & exists w: word_t do updating_word(5, w) & blocked[w] end;
+-- a CQ entry between a refusal and its retry needs three IDs
+cover "a CQ entry keeps a retry waiting"
+  BANK_COUNT > 1 | ID_COUNT < 3 | (retry_valid & s1.valid);
+
+cover "an update passes a withdrawn one"
+  BANK_COUNT > 1 | ID_COUNT < 3 | (c.valid & exists i: id_t do retry[i] end);
+
+cover "a word forwarded from C is refused"
+  BANK_COUNT > 1 | ID_COUNT < 3
+  | (s3.valid & exists k: bank_t do
+       partial(s3, k) & holds(b, k) & holds(a, k)
+       & row_in(s3, k) = row_in(b, k) & row_in(a, k) != row_in(b, k)
+     end);
+
+-- needs four IDs, which no run has
+cover "two updates are withdrawn at once"
+  BANK_COUNT > 1 | ID_COUNT < 4
+  | exists i: id_t do exists j: id_t do i != j & retry[i] & (retry[j] | at(refused, j)) end end;
+
+cover "B takes C's word"
+  exists k: bank_t do holds(b, k) & partial(b, k) & use_c[k] & holds(c, k) end;
 
 cover "the checker waits for its bank"
-  query.valid & updating_bank(6, word_of(OBSERVED_LBA));
+  !READS_ON | query.valid & bank_busy(bank_of(word_of(OBSERVED_LBA)));
 
 cover "a verdict on a tracker hit"
-  verdict.valid & verdict.hit;
+  !READS_ON | verdict.valid & verdict.hit;
 
 cover "a verdict on a version hit"
-  verdict.valid & !verdict.hit & (verdict.shadow.state = WRITTEN)
+  !READS_ON | verdict.valid & !verdict.hit & (verdict.shadow.state = WRITTEN)
   & distance(table[verdict.id].version, verdict.shadow.version) < distance(table[verdict.id].version, counter);
 
 cover "a held command waits on an older one"
   exists t: slot_t do exists u: slot_t do held[t].valid & held[t].slots[u] end end;
-
--- only reachable with one bank
-cover "a cycle 4 read waits for a write to another word"
-  BANK_COUNT > 1
-  | (updating(4) & exists w: word_t do
-       updating_word(4, w) & updating_bank(6, w) & !updating_word(6, w)
-     end);

@@ -86,6 +86,28 @@ the standard-cell area without taps, fill and decap.
      - 10,033
      - 60,471 placed
      - ``05-signoff-pass.rst``
+   * - 06 hold timed as at sign-off
+     - 97f2045
+     - sign-off slack and electrical only
+     - +96.0
+     - 0
+     - +8.0
+     - 0
+     - not run
+     - 9,988
+     - 59,709 placed
+     - ``06-hold-correlation.rst``
+   * - 07 clean clone
+     - 3b773ba
+     - sign-off, PASS
+     - +96.0
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 9,988
+     - 59,709 placed
+     - ``07-clean-signoff.rst``
 
 Closed and open
 ---------------

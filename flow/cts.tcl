@@ -22,8 +22,12 @@ set_dont_use $dont_use_cells
 # PORT BUFFERS
 # Every switching port must meet a buffer before any logic. Ports that reach
 # a gate directly, such as the reset-gated valid and ready handshakes and the
-# resets, get one beside the pin. It is kept from the repairs, which would
-# otherwise take it out again.
+# resets, get one beside the pin. An output's net must hold nothing but its
+# buffer and the pin: where the block also reads the signal (a ready that it
+# uses itself, or two outputs that synthesis merged), the pin's load would
+# otherwise slow the block's own paths, and the timing model of the other
+# output read 369 ps late at SS (run 07). The buffers are kept from the
+# repairs, which would otherwise take them out again.
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -33,7 +37,10 @@ foreach bterm [$block getBTerms] {
   set direction [$bterm getIoType]
   set buffered 1
   foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq $direction && ![regexp $buffer_pattern [[[$iterm getInst] getMaster] getName]]} {
+    set buffer_cell [regexp $buffer_pattern [[[$iterm getInst] getMaster] getName]]
+    if {$direction eq "OUTPUT" && ([$iterm getIoType] eq "INPUT" || !$buffer_cell)} {
+      set buffered 0
+    } elseif {$direction eq "INPUT" && [$iterm getIoType] eq "INPUT" && !$buffer_cell} {
       set buffered 0
     }
   }
@@ -41,7 +48,12 @@ foreach bterm [$block getBTerms] {
     set pin_box [$bterm getBBox]
     set location [list [expr {double([$pin_box xCenter]) / $dbu}] [expr {double([$pin_box yCenter]) / $dbu}]]
     set name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
-    set buffer [insert_buffer -buffer_cell $port_buffer -net [$net getName] -location $location \
+    if {$direction eq "OUTPUT"} {
+      set target [list -load_pins [get_ports [$bterm getName]]]
+    } else {
+      set target [list -net [$net getName]]
+    }
+    set buffer [insert_buffer -buffer_cell $port_buffer {*}$target -location $location \
       -buffer_name ${name}_port_buffer -net_name ${name}_port]
     set_dont_touch $buffer
     incr port_buffers

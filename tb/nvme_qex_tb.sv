@@ -271,6 +271,8 @@ module nvme_qex_tb;
   int        cmd_sq_edge     [NUM_IDS];
   int        cmd_lbas_left   [NUM_IDS];
   int        cmd_taken_at    [NUM_IDS];   // versions taken since the core reset, at issue
+  int        cmd_cq_edge     [NUM_IDS];   // edge that took the last CQ entry of the ID
+  int        cmd_done_edge   [NUM_IDS];   // edge of the last LBA of a read
   logic [15:0] cmd_lbas_in   [NUM_IDS];
   int        live_ids;
 
@@ -434,6 +436,12 @@ module nvme_qex_tb;
   bit [127:0] write_stage  [NUM_IDS * MAX_LBAS * BEATS];
   bit [127:0] read_snap    [NUM_IDS * MAX_LBAS * BEATS];
 
+  // While stale_on is set, a read of an LBA kept here returns this older
+  // content, and its first beat that differs is the one the block must flag.
+  bit [127:0] stale_copy   [int];
+  bit         stale_on;
+  int         snap_stale_beat [NUM_IDS * MAX_LBAS];
+
   typedef struct packed {
     logic [7:0]  cid;
     logic [31:0] due;
@@ -505,6 +513,17 @@ module nvme_qex_tb;
   int           sq_cur_cid;
   int           sq_cur_offset;
   int           sq_cur_length;
+
+  // SQ entries by the edge at which they were first presented, while logged
+  typedef struct packed {
+    int at_edge;
+    int op;
+    int offset;
+    int length;
+    int cid;
+  } presented_t;
+  presented_t   presented[$];
+  bit           log_presented;
 
   // Beats must flow while a request is queued and wd_tready is high, once
   // the request has had WD_LEAD cycles for its look-up.
@@ -999,6 +1018,10 @@ module nvme_qex_tb;
       end
     end
 
+    if (log_presented) begin
+      presented.push_back('{cycle, op, offset, length, cid});
+    end
+
     sq_cur_op     = op;
     sq_cur_cid    = cid;
     sq_cur_offset = offset;
@@ -1231,6 +1254,7 @@ module nvme_qex_tb;
 
   task automatic complete(input int cid, input int status, input bit quiet);
     int state;
+    cmd_cq_edge[cid] = cycle;
     if (status == 0) begin
       count_event(CNT_CQ_GOOD);
     end else begin
@@ -1376,6 +1400,9 @@ module nvme_qex_tb;
     end
     cmd_lbas_in[cid][lba] = 1'b1;
     cmd_lbas_left[cid]--;
+    if (cmd_lbas_left[cid] == 0) begin
+      cmd_done_edge[cid] = cycle;
+    end
     judged_lbas++;
 
     slot = cid * MAX_LBAS + lba;
@@ -1650,6 +1677,17 @@ module nvme_qex_tb;
         for (int i = 0; i < length * BEATS; i++) begin
           read_snap[cid * MAX_LBAS * BEATS + i] = store[base * BEATS + i];
         end
+        for (int lba = 0; lba < length; lba++) begin
+          snap_stale_beat[cid * MAX_LBAS + lba] = -1;
+          if (stale_on && stale_copy.exists((base + lba) * BEATS)) begin
+            for (int b = BEATS - 1; b >= 0; b--) begin
+              read_snap[(cid * MAX_LBAS + lba) * BEATS + b] = stale_copy[(base + lba) * BEATS + b];
+              if (stale_copy[(base + lba) * BEATS + b] != store[(base + lba) * BEATS + b]) begin
+                snap_stale_beat[cid * MAX_LBAS + lba] = b;
+              end
+            end
+          end
+        end
         delay = random_range(read_cq_delay_min, read_cq_delay_max);
         if (park_next_read) begin
           park_next_read = 1'b0;
@@ -1792,7 +1830,8 @@ module nvme_qex_tb;
         rd_cur_tuser  = {13'(cmd_offset[cid] + idx), 8'(cid)};
         rd_cur_source = RD_SNAPSHOT;
         rd_cur_slot   = cid * MAX_LBAS + idx;
-        if (chance(corrupt_pct)) begin
+        rd_cur_corrupt_beat = snap_stale_beat[rd_cur_slot];
+        if (rd_cur_corrupt_beat < 0 && chance(corrupt_pct)) begin
           rd_cur_corrupt_beat = random_below(BEATS);
           rd_cur_corrupt_bit  = random_below(128);
         end
@@ -4372,6 +4411,8 @@ module nvme_qex_tb;
   task automatic test_ordering();
     logic [31:0] seed;
     int          write_cid;
+    int          freed;
+    int          reuse_min;
     watchdog_cycles = cycle + 60000;
     device_defaults();
     hold_cq        = 1'b1;
@@ -4409,23 +4450,44 @@ module nvme_qex_tb;
     // READ ID FREE TIMING
     // A read of one LBA completes from 11 cycles before its data end to 14
     // after, every second one with a bad status. The next read waits for
-    // that ID under MAX_OUTSTANDING of one, so an ID freed twice or too
-    // early shows at once, and a status record must still carry the first
-    // read's own offset and version.
+    // that ID under MAX_OUTSTANDING of one, so it must not be presented
+    // before both the CQ entry and the last LBA of the first have been
+    // taken, and a status record must still carry the first read's own
+    // offset and version.
     watchdog_cycles = cycle + 30000;
     device_defaults();
     exec_delay_max    = 0;
     read_cq_early_pct = 100;
     start_polling();
+    reuse_min = -1;
     for (int delay = 20; delay < 46; delay++) begin
       read_cq_delay_min = delay;
       read_cq_delay_max = delay;
       bad_status_pct    = 100 * (delay % 2);
       configure(steady_seed(random_word(), 32'h0000_FFFF, 32'h0, 32'h1FFF, 2, 0, 0),
                 32'h0000_FFFF, 32'h0, 32'h1FFF, 2, 1);
+      presented.delete();
+      log_presented = 1'b1;
       start_run();
+      while (presented.size() < 2) begin
+        @(negedge clk);
+      end
+      log_presented = 1'b0;
+      freed = cmd_cq_edge[presented[0].cid];
+      if (cmd_done_edge[presented[0].cid] > freed) begin
+        freed = cmd_done_edge[presented[0].cid];
+      end
+      if (presented[1].at_edge <= freed) begin
+        fail($sformatf("read presented at %0d under MAX_OUTSTANDING of one, while ID %0d was freed no earlier than %0d",
+                       presented[1].at_edge, presented[0].cid, freed));
+      end
+      if (reuse_min < 0 || presented[1].at_edge - freed < reuse_min) begin
+        reuse_min = presented[1].at_edge - freed;
+      end
       wait_idle(4000);
     end
+    note($sformatf("read ID free timing: next read presented %0d edges at the earliest after the later of its CQ entry and last LBA",
+                   reuse_min));
     stop_polling();
     final_checks();
     report_run("read completion against its last LBA");
@@ -4606,6 +4668,8 @@ module nvme_qex_tb;
     stop_polling();
     final_checks();
     report_run("read back over the upper row bits");
+
+    test_retries();
   endtask
 
   function automatic int pending_at(input int offset);
@@ -4627,6 +4691,584 @@ module nvme_qex_tb;
       end
     end
     fail($sformatf("no CQ entry held for ID %0d", cid));
+  endtask
+
+  // RETRIED SHADOW UPDATES
+  // Each case draws its commands in runs of one to three named draws, on a
+  // window that holds only the bits of the named offsets. Writes are held by
+  // the device until their CQ entries are sent at chosen edges, and a read
+  // held behind each timed write shows its release at the SQ port.
+  int release_base;              // edges from a lone write's CQ entry to its waiting read
+
+  // Offsets and CQ edges of the timed commands, kept apart because the reads
+  // that waited for them can take their IDs again.
+  int timed_offset [int];
+  int timed_edge   [int];
+
+  task automatic keep_timed_edges();
+    foreach (timed_offset[cid]) begin
+      timed_edge[cid] = cmd_cq_edge[cid];
+    end
+  endtask
+
+  task automatic wait_not_running();
+    logic [31:0] status;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if ((status & STATUS_RUNNING) == 0) begin
+        break;
+      end
+    end
+  endtask
+
+  task automatic draw_named(input wanted_draw_t wants[$], input logic [31:0] mix);
+    logic [31:0] seed;
+    logic [31:0] window;
+    logic [31:0] length;
+    int          shortest;
+    int          longest;
+    int          mask;
+    window   = '0;
+    shortest = MAX_LBAS;
+    longest  = 1;
+    foreach (wants[i]) begin
+      window |= 32'(wants[i].offset);
+      if (wants[i].length < shortest) begin
+        shortest = wants[i].length;
+      end
+      if (wants[i].length > longest) begin
+        longest = wants[i].length;
+      end
+    end
+    if (shortest == longest) begin
+      length = 32'(longest - 1);
+    end else begin
+      mask = 1;
+      while (mask < longest - 1) begin
+        mask = 2 * mask + 1;
+      end
+      length = 32'(mask) << 4;
+    end
+    seed_wants = wants;
+    matching_seed(mix, length, window, seed);
+    configure(seed, mix, length, window, wants.size(), 256);
+    start_run();
+  endtask
+
+  // Writes that the device executes and then holds, two to a run.
+  task automatic issue_held_writes(input wanted_draw_t writes[$]);
+    wanted_draw_t chunk[$];
+    int           waited;
+    hold_cq = 1'b1;
+    for (int i = 0; i < writes.size(); i += 2) begin
+      chunk.delete();
+      chunk.push_back(writes[i]);
+      if (i + 1 < writes.size()) begin
+        chunk.push_back(writes[i + 1]);
+      end
+      draw_named(chunk, 32'h0000_FF00);
+      while (sq_transfers < chunk.size() || sq_presenting) begin
+        @(negedge clk);
+      end
+      wait_not_running();
+    end
+    waited = 0;
+    while (!(exec_queue.size() == 0 && fetch_writes.size() == 0 && fetch_answers.size() == 0 && !fr_busy)) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 4000) begin
+        fail("held writes were not executed");
+        return;
+      end
+    end
+  endtask
+
+  // Reads of one LBA away from the timed LBAs, held by the device with their
+  // data, whose CQ entries the case sends.
+  task automatic issue_held_reads(input int count, output int cids[$]);
+    logic [31:0] seed;
+    logic [31:0] state;
+    draw_t       cmd;
+    bit          good;
+    int          base;
+    cids.delete();
+    if (count == 0) begin
+      return;
+    end
+    hold_cq           = 1'b1;
+    hold_read_data    = 1'b1;
+    read_cq_early_pct = 100;
+    seed = random_word();
+    do begin
+      seed++;
+      state = (seed == 0) ? 32'd1 : seed;
+      good  = 1'b1;
+      for (int i = 0; i < count && good; i++) begin
+        state = xorshift32(state);
+        cmd   = draw_command(state, 32'h0000_FFFF, 32'h0, 32'h1FFF);
+        good  = int'(cmd.op) == OP_READ && int'(cmd.offset) >= 256;
+      end
+    end while (!good);
+    base = cq_pool.size();
+    configure(seed, 32'h0000_FFFF, 32'h0, 32'h1FFF, count, 256);
+    start_run();
+    while (cq_pool.size() < base + count) begin
+      @(negedge clk);
+    end
+    wait_not_running();
+    for (int i = base; i < cq_pool.size(); i++) begin
+      cids.push_back(int'(cq_pool[i].cid));
+    end
+  endtask
+
+  // Reads of the timed ranges, drawn in one run, each held behind its write.
+  task automatic hold_waiters(input wanted_draw_t reads[$]);
+    logic [31:0] value;
+    int          tries;
+    timed_offset.delete();
+    timed_edge.delete();
+    presented.delete();
+    log_presented = 1'b1;
+    draw_named(reads, 32'h0000_FFFF);
+    tries = 0;
+    do begin
+      wait_cycles(8);
+      reg_read(REG_OUTSTANDING, value);
+      tries++;
+    end while (int'(value[28:24]) < reads.size() && tries < 100);
+    if (int'(value[28:24]) != reads.size()) begin
+      fail($sformatf("%0d of %0d reads held behind the timed writes", value[28:24], reads.size()));
+    end
+  endtask
+
+  function automatic int presented_at(input int op, input int offset);
+    foreach (presented[i]) begin
+      if (presented[i].op == op && presented[i].offset == offset) begin
+        return presented[i].at_edge;
+      end
+    end
+    return -1;
+  endfunction
+
+  // A CQ entry taken at the given edge, for a held command or for an ID
+  // that is not in use.
+  task automatic send_at(input int cid, input int taken_edge);
+    if (cid >= NUM_IDS || id_state[cid] == ID_FREE) begin
+      cq_inject.push_back({16'(cid), 15'd0, 1'b0, 32'(taken_edge - 1)});
+    end else begin
+      timed_offset[cid] = cmd_offset[cid];
+      send_completion(cid, taken_edge - 1);
+    end
+  endtask
+
+  // Waits for the waiting reads, then lets the device finish.
+  task automatic finish_timed(input wanted_draw_t reads[$]);
+    int waited;
+    bit all;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+      all = cq_inject.size() == 0 && !cq_busy;
+      foreach (reads[i]) begin
+        if (presented_at(OP_READ, reads[i].offset) < 0) begin
+          all = 1'b0;
+        end
+      end
+    end while (!all && waited < 2000);
+    if (!all) begin
+      fail("a read held behind a timed write was never presented");
+    end
+    keep_timed_edges();
+    log_presented  = 1'b0;
+    hold_cq        = 1'b0;
+    hold_read_data = 1'b0;
+    wait_idle(6000);
+  endtask
+
+  function automatic int waiter_latency(input int cid);
+    return presented_at(OP_READ, timed_offset[cid]) - timed_edge[cid];
+  endfunction
+
+  task automatic expect_cq_edge(input int cid, input int taken_edge);
+    if (timed_edge[cid] != taken_edge) begin
+      fail($sformatf("CQ entry of ID %0d taken at edge %0d, sent for edge %0d", cid, timed_edge[cid], taken_edge));
+    end
+  endtask
+
+  // A retried update is released at least five cycles late, one more for
+  // each CQ entry taken back to back from the fifth edge after its own.
+  task automatic expect_retried(input int cid, input int queued, input string what);
+    int latency;
+    latency = waiter_latency(cid);
+    note($sformatf("%s: release of LBA %0d seen %0d edges after its CQ entry, lone write %0d",
+                   what, timed_offset[cid], latency, release_base));
+    if (latency < release_base + 5 + queued) begin
+      fail($sformatf("%s: read held behind the retried write of LBA %0d presented %0d edges after its CQ entry, expected %0d or more",
+                     what, timed_offset[cid], latency, release_base + 5 + queued));
+    end
+  endtask
+
+  task automatic expect_released_before(input int first, input int second, input string what);
+    if (presented_at(OP_READ, timed_offset[first]) >= presented_at(OP_READ, timed_offset[second])) begin
+      fail($sformatf("%s: read behind LBA %0d presented at %0d, not before the one behind LBA %0d at %0d", what,
+                     timed_offset[first], presented_at(OP_READ, timed_offset[first]),
+                     timed_offset[second], presented_at(OP_READ, timed_offset[second])));
+    end
+  endtask
+
+  task automatic write_range(input int offset, input int length);
+    hold_cq    = 1'b0;
+    draw_named('{'{OP_WRITE, offset, length}}, 32'h0000_FF00);
+    wait_idle(4000);
+  endtask
+
+  task automatic keep_stale(input int offset);
+    for (int b = 0; b < BEATS; b++) begin
+      stale_copy[offset * BEATS + b] = store[offset * BEATS + b];
+    end
+  endtask
+
+  task automatic read_range(input int offset, input int length, input bit stale);
+    stale_on = stale;
+    draw_named('{'{OP_READ, offset, length}}, 32'h0000_FFFF);
+    wait_idle(4000);
+    stale_on = 1'b0;
+  endtask
+
+  // Clean data, then the content from before the case, on every LBA that
+  // the case wrote. The second pass must flag each kept LBA.
+  task automatic read_back_case(input int offsets[$], input string what);
+    foreach (offsets[i]) begin
+      read_range(offsets[i], 1, 1'b0);
+    end
+    foreach (offsets[i]) begin
+      read_range(offsets[i], 1, 1'b1);
+    end
+    stale_copy.delete();
+    final_checks();
+    report_run(what);
+  endtask
+
+  task automatic prepare_lbas(input int offsets[$]);
+    device_defaults();
+    foreach (offsets[i]) begin
+      write_range(offsets[i], 1);
+    end
+    foreach (offsets[i]) begin
+      keep_stale(offsets[i]);
+    end
+  endtask
+
+  // LONE WRITE
+  // The reference for the retried cases: one write of LBA 0 with a read
+  // held behind it, and no other traffic.
+  task automatic lone_write();
+    int write_cid;
+    int start;
+    device_defaults();
+    issue_held_writes('{'{OP_WRITE, 0, 1}});
+    hold_waiters('{'{OP_READ, 0, 1}});
+    write_cid = pending_at(0);
+    start = cycle + 4;
+    send_at(write_cid, start);
+    finish_timed('{'{OP_READ, 0, 1}});
+    expect_cq_edge(write_cid, start);
+    release_base = waiter_latency(write_cid);
+    note($sformatf("lone write: read held behind it presented %0d edges after its CQ entry", release_base));
+    if (release_base > 10) begin
+      fail($sformatf("release latency of a lone write %0d, above 10", release_base));
+    end
+    final_checks();
+  endtask
+
+  // RETRY AT ANOTHER ROW OF THE BANK
+  // LBA 32 (row 1) and then LBA 0 (row 0), both bank 0, two edges apart, so
+  // the update of LBA 0 is retried. From the fifth edge after its CQ entry,
+  // count CQ entries follow back to back: reads of other LBAs, or unknown
+  // IDs. With third set, one more CQ entry comes at t + 3, for a read or
+  // for a write of LBA 4 (bank 1).
+  localparam int BEHIND_READS   = 0;
+  localparam int BEHIND_UNKNOWN = 1;
+  localparam int THIRD_NONE     = 0;
+  localparam int THIRD_READ     = 1;
+  localparam int THIRD_WRITE    = 2;
+
+  task automatic retry_behind(input int count, input int kind, input int third, output int latency);
+    string        what;
+    int           reads[$];
+    int           extra[$];
+    int           first;
+    int           second;
+    int           other;
+    int           start;
+    int           next_unknown;
+    wanted_draw_t writes[$];
+    prepare_lbas((third == THIRD_WRITE) ? '{0, 32, 4} : '{0, 32});
+    issue_held_reads(((kind == BEHIND_READS) ? count : 0) + ((third == THIRD_READ) ? 1 : 0), reads);
+    writes = '{'{OP_WRITE, 32, 1}, '{OP_WRITE, 0, 1}};
+    if (third == THIRD_WRITE) begin
+      writes.push_back('{OP_WRITE, 4, 1});
+    end
+    issue_held_writes(writes);
+    hold_waiters('{'{OP_READ, 32, 1}, '{OP_READ, 0, 1}});
+    first  = pending_at(32);
+    second = pending_at(0);
+    start  = cycle + 4;
+    send_at(first, start);
+    send_at(second, start + 2);
+    if (third == THIRD_READ) begin
+      other = reads.pop_back();
+      send_at(other, start + 3);
+    end else if (third == THIRD_WRITE) begin
+      other = pending_at(4);
+      send_at(other, start + 3);
+    end
+    next_unknown = 0;
+    for (int i = 0; i < count; i++) begin
+      if (kind == BEHIND_READS) begin
+        extra.push_back(reads[i]);
+      end else begin
+        // above 255, or an ID that is not in use
+        while (next_unknown < NUM_IDS && id_state[NUM_IDS - 1 - next_unknown] != ID_FREE) begin
+          next_unknown++;
+        end
+        extra.push_back((i % 2 == 0) ? 16'h0100 + i : NUM_IDS - 1 - next_unknown);
+        next_unknown++;
+      end
+      send_at(extra[i], start + 7 + i);
+    end
+    finish_timed('{'{OP_READ, 32, 1}, '{OP_READ, 0, 1}});
+
+    expect_cq_edge(first, start);
+    expect_cq_edge(second, start + 2);
+    if (third != THIRD_NONE) begin
+      expect_cq_edge(other, start + 3);
+    end
+    if (kind == BEHIND_READS) begin
+      foreach (extra[i]) begin
+        expect_cq_edge(extra[i], start + 7 + i);
+      end
+    end
+    if (third == THIRD_READ) begin
+      what = "retry at another row, a read CQ entry at t + 3";
+    end else if (third == THIRD_WRITE) begin
+      what = "retry at another row, a write of bank 1 at t + 3";
+    end else if (kind == BEHIND_UNKNOWN) begin
+      what = $sformatf("retry behind %0d CQ entries of unknown IDs", count);
+    end else begin
+      what = $sformatf("retry behind %0d read CQ entries", count);
+    end
+    expect_released_before(first, second, what);
+    expect_retried(second, count, what);
+    latency = waiter_latency(second);
+    if (kind == BEHIND_UNKNOWN) begin
+      account_log();
+    end
+    read_back_case((third == THIRD_WRITE) ? '{0, 32, 4} : '{0, 32}, what);
+  endtask
+
+  // FORWARDED WORD OVERWRITTEN
+  // LBA lane (word 0), LBA row_lba (another row of bank 0) and LBA 0, one
+  // edge apart. The update of LBA 0 would take word 0 from C just after the
+  // other row has replaced it there, so it is retried. Word 0 must hold both
+  // lanes at their versions, and its other lanes as before.
+  task automatic forwarded_word(input int lane, input int row_lba);
+    int near;
+    int far;
+    int last;
+    int start;
+    prepare_lbas('{0, 1, 2, 3, row_lba});
+    issue_held_writes('{'{OP_WRITE, lane, 1}, '{OP_WRITE, row_lba, 1}, '{OP_WRITE, 0, 1}});
+    hold_waiters('{'{OP_READ, lane, 1}, '{OP_READ, row_lba, 1}, '{OP_READ, 0, 1}});
+    near  = pending_at(lane);
+    far   = pending_at(row_lba);
+    last  = pending_at(0);
+    start = cycle + 4;
+    send_at(near, start);
+    send_at(far, start + 1);
+    send_at(last, start + 2);
+    finish_timed('{'{OP_READ, lane, 1}, '{OP_READ, row_lba, 1}, '{OP_READ, 0, 1}});
+    expect_cq_edge(near, start);
+    expect_cq_edge(far, start + 1);
+    expect_cq_edge(last, start + 2);
+    expect_released_before(near, far, "forwarded word overwritten");
+    expect_released_before(far, last, "forwarded word overwritten");
+    expect_retried(last, 0, $sformatf("forwarded word overwritten, LBAs %0d, %0d and 0", lane, row_lba));
+    read_range(0, 4, 1'b0);
+    read_range(0, 4, 1'b1);
+    read_back_case('{row_lba}, $sformatf("forwarded word overwritten, LBAs %0d, %0d and 0", lane, row_lba));
+  endtask
+
+  // A retried update met again: writes of other rows of bank 0 come two
+  // edges apart from the fifth edge, or one at t + 3, two edges ahead of
+  // the retry's own offer, retries LBA 0 a second time.
+  task automatic retry_again(input bit ahead_of_retry);
+    int           first;
+    int           second;
+    int           start;
+    int           others[$];
+    int           edges[$];
+    wanted_draw_t writes[$];
+    if (ahead_of_retry) begin
+      others = '{64};
+      edges  = '{3};
+    end else begin
+      others = '{64, 96, 128, 160};
+      edges  = '{5, 7, 9, 11};
+    end
+    prepare_lbas('{0, 32});
+    foreach (others[i]) begin
+      write_range(others[i], 1);
+      keep_stale(others[i]);
+    end
+    writes = '{'{OP_WRITE, 32, 1}, '{OP_WRITE, 0, 1}};
+    foreach (others[i]) begin
+      writes.push_back('{OP_WRITE, others[i], 1});
+    end
+    issue_held_writes(writes);
+    hold_waiters('{'{OP_READ, 32, 1}, '{OP_READ, 0, 1}});
+    first  = pending_at(32);
+    second = pending_at(0);
+    start  = cycle + 4;
+    send_at(first, start);
+    send_at(second, start + 2);
+    foreach (others[i]) begin
+      others[i] = pending_at(others[i]);
+      send_at(others[i], start + 2 + edges[i]);
+    end
+    finish_timed('{'{OP_READ, 32, 1}, '{OP_READ, 0, 1}});
+    expect_cq_edge(first, start);
+    expect_cq_edge(second, start + 2);
+    foreach (others[i]) begin
+      expect_cq_edge(others[i], start + 2 + edges[i]);
+    end
+    expect_released_before(first, second, "retry met again");
+    expect_retried(second, ahead_of_retry ? 0 : 1,
+                   ahead_of_retry ? "retried twice" : "retry among writes of other rows");
+    foreach (others[i]) begin
+      others[i] = timed_offset[others[i]];
+    end
+    others.push_back(0);
+    others.push_back(32);
+    read_back_case(others, ahead_of_retry ? "retried twice" : "retry among writes of other rows");
+  endtask
+
+  // FORWARDING FROM C OVER TWO WORDS
+  // LBA 100 (word 25 lane 0) and LBAs 103 and 104 (word 25 lane 3, word 26
+  // lane 0), gap edges apart. The second update takes word 25 from the
+  // first while the first writes it. Neither is retried.
+  task automatic forward_two_words(input int gap);
+    int start;
+    int near;
+    int far;
+    device_defaults();
+    write_range(100, 5);
+    for (int lba = 100; lba < 105; lba++) begin
+      keep_stale(lba);
+    end
+    issue_held_writes('{'{OP_WRITE, 100, 1}, '{OP_WRITE, 103, 2}});
+    hold_waiters('{'{OP_READ, 100, 1}, '{OP_READ, 103, 2}});
+    near  = pending_at(100);
+    far   = pending_at(103);
+    start = cycle + 4;
+    send_at(near, start);
+    send_at(far, start + gap);
+    finish_timed('{'{OP_READ, 100, 1}, '{OP_READ, 103, 2}});
+    expect_cq_edge(near, start);
+    expect_cq_edge(far, start + gap);
+    expect_released_before(near, far, "forwarding over two words");
+    note($sformatf("forwarding over two words, %0d apart: releases seen %0d and %0d edges after the CQ entries",
+                   gap, waiter_latency(near), waiter_latency(far)));
+    read_range(100, 5, 1'b0);
+    read_range(100, 5, 1'b1);
+    stale_copy.delete();
+    final_checks();
+    report_run($sformatf("forwarding over two words, %0d apart", gap));
+  endtask
+
+  // ENTRY REUSE AFTER A RETRY
+  // 32 deallocates of one LBA at multiples of 32 (all bank 0) fill the
+  // tracker. Two of them complete two edges apart, so the second is
+  // retried. Write Z takes the first entry, write X the retried one in its
+  // late release, and command Y, which overlaps X, must wait for X.
+  task automatic entry_reuse_retried();
+    int first;
+    int second;
+    int start;
+    int z_edge;
+    int x_edge;
+    device_defaults();
+    hold_cq = 1'b1;
+    configure(steady_seed(random_word(), 32'h0, 32'h0, 32'h1FE0, TRACKER_ENTRIES, TRACKER_ENTRIES, 0),
+              32'h0, 32'h0, 32'h1FE0, TRACKER_ENTRIES, 256);
+    start_run();
+    while (cq_pool.size() < TRACKER_ENTRIES) begin
+      @(negedge clk);
+    end
+    wait_not_running();
+    first  = pending_writes[0];
+    second = pending_writes[1];
+    timed_offset.delete();
+    timed_edge.delete();
+    presented.delete();
+    log_presented = 1'b1;
+    draw_named('{'{OP_WRITE, 8, 1}, '{OP_WRITE, 9, 1}, '{-1, 9, 1}}, MIX_RESET);
+    wait_cycles(100);
+    start = cycle + 4;
+    send_at(first, start);
+    send_at(second, start + 2);
+    wait_cycles(300);
+    keep_timed_edges();
+    z_edge = presented_at(OP_WRITE, 8);
+    x_edge = presented_at(OP_WRITE, 9);
+    note($sformatf("entry reuse after a retry: Z presented %0d edges after the first CQ entry, X %0d after the retried one",
+                   z_edge - timed_edge[first], x_edge - timed_edge[second]));
+    expect_cq_edge(first, start);
+    expect_cq_edge(second, start + 2);
+    if (z_edge < 0 || x_edge < 0 || z_edge <= timed_edge[first] || x_edge <= z_edge) begin
+      fail($sformatf("entry reuse after a retry: Z presented at %0d, X at %0d, CQ entries taken at %0d and %0d",
+                     z_edge, x_edge, timed_edge[first], timed_edge[second]));
+    end
+    log_presented = 1'b0;
+    hold_cq = 1'b0;
+    wait_idle(6000);
+    final_checks();
+    report_run("tracker entry taken again in a retried release");
+  endtask
+
+  task automatic test_retries();
+    int counts[4] = '{0, 1, 4, 20};
+    int latency[4];
+    int value;
+    watchdog_cycles = cycle + 200000;
+    lone_write();
+
+    // each CQ entry from the fifth edge on delays the retry once more
+    foreach (counts[i]) begin
+      retry_behind(counts[i], BEHIND_READS, THIRD_NONE, latency[i]);
+      if (latency[i] < latency[0] + counts[i]) begin
+        fail($sformatf("retry behind CQ entries: released %0d edges after its CQ entry with none queued, %0d with %0d",
+                       latency[0], latency[i], counts[i]));
+      end
+    end
+    retry_behind(0, BEHIND_READS, THIRD_READ, value);
+    retry_behind(0, BEHIND_READS, THIRD_WRITE, value);
+    retry_behind(1, BEHIND_UNKNOWN, THIRD_NONE, value);
+    retry_behind(4, BEHIND_UNKNOWN, THIRD_NONE, value);
+    retry_behind(20, BEHIND_UNKNOWN, THIRD_NONE, value);
+    retry_again(1'b0);
+    retry_again(1'b1);
+
+    forwarded_word(1, 32);
+    forwarded_word(2, 32);
+    forwarded_word(3, 32);
+    forwarded_word(1, 64);
+
+    forward_two_words(2);
+    forward_two_words(1);
+
+    entry_reuse_retried();
   endtask
 
   // VECTORS FROM THE REFERENCE MODEL
@@ -4820,6 +5462,8 @@ module nvme_qex_tb;
     poll_on           = 1'b0;
     poll_running      = 1'b0;
     inject_on         = 1'b0;
+    log_presented     = 1'b0;
+    stale_on          = 1'b0;
     control_traffic_on      = 1'b0;
     control_traffic_running = 1'b0;
     cfg_prev_valid    = 1'b0;

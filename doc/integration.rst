@@ -7,10 +7,10 @@ carries four copies, each beside its own PCIe controller. These notes say
 what the chip team must do to place, time and feed the copies, and what it
 may rely on. The behaviour at the ports is in the interface specification.
 
-Every figure names the run that made it. "Run 05" is the current sign-off
-of the layout ``8_eco`` (its run record and the sign-off report). "Hand-off
-check on 8_eco" is ``make handoff-check`` on the views of that layout. The
-release run will renew both.
+Every figure names the run that made it. Run 08 is the sign-off of
+release 1.0 (commit 8345600) on the layout ``8_eco``, with ``make
+handoff-check`` and ``make hold-correlation`` on the same build (its run
+record and the sign-off report).
 
 Views
 -----
@@ -105,19 +105,19 @@ ports                                  input       output      clock
 The minimum input and output delays are 0, so every hold path at a port is
 covered inside the block for data that changes at the mean arrival or later.
 
-The mean arrival and the port skew (the largest distance of the clock at a
-register on a port path from that mean), from run 05:
+The mean arrival at each corner, from run 08:
 
-========  ==================  ==================  =============
-corner    mean, core_clk      mean, ctl_clk       port skew
-========  ==================  ==================  =============
-SS        232.8 ps            235.4 ps            8.9 ps
-TT        172.6 ps            174.7 ps            7.9 ps
-FF        139.3 ps            141.4 ps            7.7 ps
-========  ==================  ==================  =============
+========  ==================  ==================
+corner    mean, core_clk      mean, ctl_clk
+========  ==================  ==================
+SS        234.6 ps            237.6 ps
+TT        174.1 ps            176.2 ps
+FF        140.7 ps            142.6 ps
+========  ==================  ==================
 
-The skew lies within the block's own timing, so the chip adds nothing for
-it.
+The port skew, the largest distance of the clock at a register on a port
+path from that mean, is 11.6 ps at the worst corner (run 08). The skew lies
+within the block's own timing, so the chip adds nothing for it.
 
 Clocks
 ------
@@ -138,10 +138,10 @@ driver on ``clk`` and 5% OCV:
 ==========  ========  =====================  ========  ===============================
 clock       corner    latest (earliest)      limit     run
 ==========  ========  =====================  ========  ===============================
-core_clk    SS        270.5 ps (223.7 ps)    350 ps    run 05
-ctl_clk     SS        259.6 ps (215.4 ps)    420 ps    run 05
-core_clk    FF        163.6 ps (137.6 ps)              hand-off check on 8_eco
-ctl_clk     FF        154.3 ps (131.5 ps)              hand-off check on 8_eco
+core_clk    SS        273.3 ps (226.1 ps)    350 ps    run 08
+ctl_clk     SS        262.1 ps (217.8 ps)    420 ps    run 08
+core_clk    FF        165.5 ps (139.2 ps)              run 08
+ctl_clk     FF        155.1 ps (132.3 ps)              run 08
 ==========  ========  =====================  ========  ===============================
 
 The timing models carry the tree's delay as ``min_clock_tree_path`` and
@@ -155,27 +155,30 @@ The block meets hold at every port with the minimum delays of 0 and the
 10 ps hold uncertainty. What is left for the chip is the hold slack at the
 ports at FF:
 
-===================================  ==========  ============================
-ports                                slack, FF   run
-===================================  ==========  ============================
-every port (``scan_in[15]``)         2.9 ps      run 05
-outputs (``s_axil_rdata[23]``)       32.7 ps     run 05
-streaming inputs (``cq_data[126]``)  6.4 ps      hand-off check on 8_eco
-AXI4-Lite inputs                     11.9 ps     hand-off check on 8_eco
-every port                           (value)     from the release run
-===================================  ==========  ============================
+=============================================  ==========  ========
+ports                                          slack, FF   run
+=============================================  ==========  ========
+every input, functional (``scan_in[12]``)      14.6 ps     run 08
+streaming inputs (``rd_tdata[106]``)           15.7 ps     run 08
+AXI4-Lite inputs, functional                   21.9 ps     run 08
+every input, scan shift (``s_axil_araddr[1]``)  7.6 ps     run 08
+outputs (``s_axil_rdata[8]``)                  31.8 ps     run 08
+=============================================  ==========  ========
 
 This is enough because the budgets count from the mean arrival, and the
 controller's data cannot change before its own clock-to-output delay. The
 kit's LVT flop (DFFHQNx1) takes at least 26 ps from clock to output at FF,
-so an input of the block keeps hold with the controller's clock up to about
-29 ps before the block's mean arrival (2.9 ps plus 26 ps). An output keeps
-32.7 ps, less the hold time of the controller's flop, with the controller's
-clock after the mean arrival. The chip's tree must therefore hold each
-controller's clock within about 25 ps of its copy's mean arrival, and the
-chip checks that with its own tree. The timing models read hold up to 1.7 ps
-lower than flat timing (see the results below), so the chip should keep
-2 ps of margin on hold figures taken from the views.
+so a functional input of the block keeps hold with the controller's clock up
+to about 40 ps before the block's mean arrival (14.6 ps plus 26 ps), and a
+scan input in shift up to about 33 ps. An output keeps 31.8 ps, less the hold
+time of the controller's flop, with the controller's clock after the mean
+arrival. The chip's tree must therefore hold each controller's clock within
+about 25 ps of its copy's mean arrival, and the chip checks that with its own
+tree. Flat timing at the top reads hold a few picoseconds worse than the
+block alone, and every register path inside the block keeps at least 7.6 ps
+at FF for that (run 08). The timing models read hold up to 1.42 ps lower
+than flat timing (see the results below), so the chip should keep 2 ps of
+margin on hold figures taken from the views.
 
 Resets
 ------
@@ -208,7 +211,7 @@ Scan
 ----
 
 There are 16 chains, ``scan_in[i]`` to ``scan_out[i]``, of 840 to 841 flops
-(run 05). They shift at 100 MHz with ``scan_en`` high, which opens every
+(run 08). They shift at 100 MHz with ``scan_en`` high, which opens every
 clock gate, the divider's included, so every flop shifts on ``clk``. The
 chains invert, because the kit's scan flop has only an inverted output. The
 six reset synchronizer flops are not on a chain. ``scan_en`` must be low in
@@ -228,10 +231,10 @@ straps, and no other supply entry.
 ====================  ======================  ==============================
 figure                value                   run
 ====================  ======================  ==============================
-static drop, VDD      2.58% (18.0 mV)         run 05
-static drop, VSS      2.75% (19.2 mV)         run 05
-power                 48.2 mW                 run 05
-of it, nine SRAMs     35.9 mW (estimate)      run 05
+static drop, VDD      2.58% (18.0 mV)         run 08
+static drop, VSS      2.75% (19.2 mV)         run 08
+power                 48.2 mW                 run 08
+of it, nine SRAMs     35.9 mW (estimate)      run 08
 ====================  ======================  ==============================
 
 The power and the drop come from the testbench run ``+test=workload`` (16
@@ -262,7 +265,7 @@ controllers between them follows the same rules. The rules are these:
   and VDD at the north edge, and the M6 and M7 straps run to the outline. The
   copies must never abut: a copy's south rail would touch the VDD rail of the
   copy below it. The grid's shapes reach 0.023 um past the outline (hand-off
-  check on 8_eco), so every chip shape keeps its layer's spacing from that
+  check, run 08), so every chip shape keeps its layer's spacing from that
   line. Each copy is complete with its own bumps and needs no strap of the
   chip.
 * Pins. The 962 west pins run straight west on M4 to the controller, so the
@@ -286,7 +289,7 @@ the timing models at the ports do not rest on it.
 Hand-off check results
 ----------------------
 
-``make handoff-check`` on the views of ``8_eco`` (hand-off check on 8_eco):
+``make handoff-check`` on the views of ``8_eco`` (run 08):
 
 ====================  ======================================================
 check                 result
@@ -309,26 +312,23 @@ manifest              PASS: every view has the sha256 that ``make handoff``
 The timing models against the block's flat timing, one corner in a session,
 on the routed layout with its parasitics and the functional SDC. Setup and
 hold are taken at each input against ``clk``, and clock to output at each
-output. The figure is the worst difference of model less flat over 279
-inputs and 390 outputs, each edge separately:
+output. The figure is the worst difference of model less flat over the
+2,676 arcs of each corner (380 inputs and 726 outputs, each edge
+separately):
 
 ========  =========  =========  ======================  ======================
 corner    setup      hold       clock to output, late   clock to output, early
 ========  =========  =========  ======================  ======================
-SS        +6.10 ps   -1.70 ps   +0.83 ps                -0.75 ps
-TT        +3.34 ps   -1.30 ps   +0.54 ps                -0.70 ps
-FF        +1.83 ps   -0.82 ps   -0.34 ps                -0.47 ps
+SS        +1.59 ps   -1.42 ps   +0.86 ps                -0.37 ps
+TT        +1.61 ps   -1.42 ps   +0.59 ps                -0.49 ps
+FF        +1.07 ps   -0.94 ps   +0.37 ps                -0.30 ps
 ========  =========  =========  ======================  ======================
 
-Of the 558 setup and 558 hold arcs of each corner, more than 520 agree
-within 0.1 ps, and every clock-to-output arc within 0.83 ps. Eight setup
-arcs at SS and seven at TT differ by more than 2 ps, all pessimistic, at
-``s_axil_awvalid``, ``s_axil_wvalid``, ``s_axil_bready``, ``fr_valid`` and
-``cq_valid``, by up to 6.1 ps. At ``s_axil_bready`` the difference stays the
-same with zero input and clock slew, so it lies in the model writer and not
-in the table lookup. We have not found its cause. It only adds margin at the
-chip, and the check fails only where the pessimism passes 10 ps. Hold reads up to 1.7 ps optimistic at the scan inputs,
-inside the check's 2 ps limit. The clock-to-output arcs carry no OCV, while
+No arc differs by more than 2 ps. The worst setup and hold differences lie
+at the scan inputs. In the views of run 07, the output ``sq_data[409]`` read
+369 ps late at SS, and setup at five valid and ready inputs up to 6.0 ps
+pessimistic, because nine output nets also fed logic inside the block.
+Every output net now holds only its buffer and the pin. The clock-to-output arcs carry no OCV, while
 the checks carry the block's: the figures above derate the delay arcs by
 0.95 and 1.05 as the chip's timer will. The chip must therefore apply the
 same 5% derate to the model's delay arcs and leave its checks as they are.

@@ -108,6 +108,17 @@ the standard-cell area without taps, fill and decap.
      - 9,988
      - 59,709 placed
      - ``07-clean-signoff.rst``
+   * - 08 release 1.0
+     - 8345600
+     - sign-off, PASS
+     - +119.1
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 10,055
+     - 59,723 placed
+     - ``08-release.rst``
 
 Closed and open
 ---------------

@@ -140,5 +140,19 @@ only its buffer and the pin. The bench of this commit has the retried-update
 cases from the ordering model. The mutant check keeps its one survivor,
 mutant 22, which no port can see (run 07 record).
 
-Not run: a sign-off run with ``--release``, which the command allows only
-apart from ``--record``; it is the next run on this record.
+The release bars
+----------------
+
+``make signoff SIGNOFF_FLAGS=--release`` then ran on commit 9ddaf1d, which
+adds only this record, the README, the integration notes and
+``runs/signoff.csv`` to commit 8345600, again from a clean clone with an
+empty build folder (run 09). It rebuilt the same layout (sha256
+c67dc950... of the DEF) and held it to the release bars and to the recorded
+figures::
+
+    PASS  record       22 of 22 items passed
+    SIGNOFF PASS nvme_qex: 29 passed; not applicable: frozen, antenna,
+                 rebuilt, levels, faults
+    sign-off command exit 0, own checks exit 0
+
+Every other check passed with the figures above.

@@ -119,6 +119,17 @@ the standard-cell area without taps, fill and decap.
      - 10,055
      - 59,723 placed
      - ``08-release.rst``
+   * - 09 release bars
+     - 9ddaf1d
+     - sign-off with ``--release``, PASS
+     - +119.1
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 10,055
+     - 59,723 placed
+     - ``08-release.rst``
 
 Closed and open
 ---------------

@@ -221,36 +221,56 @@ proc place_port_group {ports layer_name edge tracks min_step} {
   }
 }
 
-proc ports_matching {pattern} {
+# The ports of a bus, sorted by their numeric index; a scalar port stands
+# alone.
+proc bus_ports {bus} {
   global block
-  set names {}
+  set indexed {}
   foreach bterm [$block getBTerms] {
-    if {[string match $pattern [$bterm getName]]} {
-      lappend names [$bterm getName]
+    set name [$bterm getName]
+    if {$name eq $bus} {
+      lappend indexed [list -1 $name]
+    } elseif {[regexp {^(.+)\[([0-9]+)\]$} $name -> base index] && $base eq $bus} {
+      lappend indexed [list $index $name]
     }
+  }
+  if {[llength $indexed] == 0} {
+    error "no port of bus $bus"
+  }
+  set names {}
+  foreach pair [lsort -integer -index 0 $indexed] {
+    lappend names [lindex $pair 1]
   }
   return $names
 }
 
-# West edge: one zone per interface, north to south, with the spare tracks
-# shared out as gaps between zones.
-set west_zones [list \
-  [ports_matching sq_*] \
-  [concat [ports_matching cq_*] [ports_matching fr_*]] \
-  [concat [ports_matching wd_*] [ports_matching rd_*]]]
-set margin [expr {round($pin_corner_margin * $dbu)}]
-set west_tracks [lreverse [free_tracks $west_pin_layer y [expr {[$die yMin] + $margin}] [expr {[$die yMax] - $margin}] {}]]
-set west_count 0
+proc ports_of_buses {buses} {
+  set names {}
+  foreach bus $buses {
+    lappend names {*}[bus_ports $bus]
+  }
+  return $names
+}
+
+# West edge: one zone per interface, from south to north, with the spare
+# tracks shared out as gaps between zones.
+set west_ports {}
 foreach zone $west_zones {
+  lappend west_ports [ports_of_buses $zone]
+}
+set margin [expr {round($pin_corner_margin * $dbu)}]
+set west_tracks [free_tracks $west_pin_layer y [expr {[$die yMin] + $margin}] [expr {[$die yMax] - $margin}] {}]
+set west_count 0
+foreach zone $west_ports {
   incr west_count [llength $zone]
 }
 set west_step [expr {[llength $west_tracks] / $west_count}]
 if {$west_step < $west_pin_min_tracks} {
   error "$west_count west pins need [expr {$west_count * $west_pin_min_tracks}] $west_pin_layer tracks, [llength $west_tracks] exist"
 }
-set gap [expr {([llength $west_tracks] - $west_step * $west_count) / ([llength $west_zones] + 1)}]
+set gap [expr {([llength $west_tracks] - $west_step * $west_count) / ([llength $west_ports] + 1)}]
 set start $gap
-foreach zone $west_zones {
+foreach zone $west_ports {
   set zone_tracks [lrange $west_tracks $start [expr {$start + $west_step * [llength $zone] - 1}]]
   place_port_group $zone $west_pin_layer west $zone_tracks $west_pin_min_tracks
   incr start [expr {$west_step * [llength $zone] + $gap}]
@@ -273,17 +293,15 @@ for {set x [expr {[$core xMin] / double($dbu) + [dict get $m5_strap offset]}]} {
 }
 
 set centre [expr {([$die xMin] + [$die xMax]) / 2}]
-set control_ports [concat [ports_matching s_axil_*] [ports_matching irq] [ports_matching ctl_phase]]
-set scan_ports [ports_matching $scan_en_port]
-for {set i 0} {$i < $scan_chains} {incr i} {
-  lappend scan_ports "$scan_in_port\[$i\]" "$scan_out_port\[$i\]"
-}
+set control_ports [ports_of_buses $north_control_buses]
+set centre_ports [ports_of_buses $north_centre_buses]
+set scan_ports [ports_of_buses $north_scan_buses]
 
 set west_of_centre [expr {$centre - round(3.0 * $dbu)}]
 set east_of_centre [expr {$centre + round(3.0 * $dbu)}]
 place_port_group $control_ports $north_pin_layer north \
   [free_tracks $north_pin_layer x [expr {[$die xMin] + $margin}] $west_of_centre $m5_blocked] 2
-place_port_group $north_centre_ports $north_pin_layer north \
+place_port_group $centre_ports $north_pin_layer north \
   [free_tracks $north_pin_layer x [expr {$centre - round(1.5 * $dbu)}] [expr {$centre + round(1.5 * $dbu)}] $m5_blocked] 2
 place_port_group $scan_ports $north_pin_layer north \
   [free_tracks $north_pin_layer x $east_of_centre [expr {[$die xMax] - $margin}] $m5_blocked] 2
@@ -297,7 +315,7 @@ foreach bterm [$block getBTerms] {
 if {[llength $unplaced] > 0} {
   error "ports without a pin: [lrange $unplaced 0 9]"
 }
-puts "PINS north: [expr {[llength $control_ports] + [llength $north_centre_ports] + [llength $scan_ports]}] on $north_pin_layer"
+puts "PINS north: [expr {[llength $control_ports] + [llength $centre_ports] + [llength $scan_ports]}] on $north_pin_layer"
 
 # CHECKPOINT
 file mkdir $pnr_dir

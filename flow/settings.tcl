@@ -61,7 +61,26 @@ set north_pin_layer M5
 set west_prefixes {sq_ cq_ fr_ wd_ rd_}
 set west_pin_min_tracks 3
 set pin_corner_margin 2.0
-set north_centre_ports {core_rst_n clk ctl_rst_n}
+
+# Buses in the order in which they stand along an edge, west from south to
+# north and north from west to east. Each bus stands in bit order from bit 0
+# up, so that its index grows with the coordinate, as on the controller's
+# facing edge, and its handshake stands before bit 0.
+set west_zones {
+  {rd_tvalid rd_tready rd_tlast rd_tdata rd_tuser wd_tvalid wd_tready wd_tlast wd_tdata wd_tuser}
+  {fr_valid fr_ready fr_cid fr_idx cq_valid cq_ready cq_data}
+  {sq_valid sq_ready sq_data}
+}
+set north_control_buses {
+  s_axil_awvalid s_axil_awready s_axil_awaddr
+  s_axil_wvalid s_axil_wready s_axil_wdata s_axil_wstrb
+  s_axil_bvalid s_axil_bready s_axil_bresp
+  s_axil_arvalid s_axil_arready s_axil_araddr
+  s_axil_rvalid s_axil_rready s_axil_rdata s_axil_rresp
+  irq
+}
+set north_centre_buses {clk core_rst_n ctl_rst_n ctl_phase}
+set north_scan_buses {scan_en scan_in scan_out}
 
 # POWER GRID
 # Straps sized for a 3% static drop fed from 40 um bumps on M7.

@@ -9,6 +9,7 @@ import numpy
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from check_pin_order import def_pins, lef_pins
+from pin_order import lef_pin_places, order_faults
 
 WEST_PREFIXES = ("sq_", "cq_", "fr_", "wd_", "rd_")
 WEST_LAYER = "M4"
@@ -222,6 +223,9 @@ def main():
             if first != second:
                 failures.append(f"pin {position} is {first} in the LEF and {second} in the DEF")
                 break
+
+    # Buses in bit order along their edges, as the abstract draws them
+    failures += order_faults(lef_pin_places(args.lef, args.macro))
 
     west = north = 0
     for name in sorted(abstract_names & layout_names):

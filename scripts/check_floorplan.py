@@ -6,6 +6,9 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from pin_order import edge_place, order_faults
+
 # TARGETS
 UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.01
@@ -196,6 +199,11 @@ def check_pins(check, design, settings):
     west.sort()
     closest = min((b - a for a, b in zip(west, west[1:])), default=0.0)
     check.expect(closest >= WEST_PIN_PITCH - 1e-6, f"west pins {closest:.3f} um apart, one every third M4 track at most")
+
+    places = {name: edge_place(x, y, design["die"]) if x is not None else ("unplaced", 0.0)
+              for name, (layer, x, y, special) in design["pins"].items() if not special}
+    for fault in order_faults(places):
+        check.expect(False, fault)
     return len(west), north, closest
 
 

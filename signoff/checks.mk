@@ -135,8 +135,9 @@ check-reset-x:
 
 # BAD INPUTS
 # Each check runs on an input that breaks its target, and must fail there
-# with its own message. The hand-off checks of the netlist, SDC and manifest
-# read the hand-off views, so make handoff comes first.
+# with its own message. The pin-order inputs are copies of the placed DEF and
+# of the abstract with two bits of one bus swapped. The hand-off checks read
+# the hand-off views, so make handoff comes first.
 DEMO_DIR := $(CHECKS_DIR)/bad_inputs
 BAD_BLOCK := $(BAD_INPUTS)/crowded_block.def
 BAD_BLOCK_SDC := $(BAD_INPUTS)/crowded_block.sdc
@@ -166,6 +167,9 @@ checks-fail-demo: $(TECH_LEF)
 	  --netlist $(BAD_INPUTS)/scan_enable_tied_low.v,FAIL aspect)
 	$(call expect_failure,pin-edges,$(PYTHON) scripts/check_floorplan.py --def $(BAD_BLOCK) \
 	  --netlist $(BAD_INPUTS)/scan_enable_tied_low.v,is not on the north edge)
+	$(call expect_failure,pin-order,$(PYTHON) $(BAD_INPUTS)/swap_pin_places.py $(PLACED_DEF) $(DEMO_DIR)/bus_out_of_order.def \
+	  'wd_tdata[7]' 'wd_tdata[8]' && $(PYTHON) scripts/check_floorplan.py --def $(DEMO_DIR)/bus_out_of_order.def \
+	  --netlist $(SYNTH_NETLIST),bus wd_tdata is out of bit order)
 	$(call expect_failure,gds-layers,$(KLAYOUT_PYTHON) scripts/check_gds_layers.py --gds $(BAD_INPUTS)/above_m7.gds.txt \
 	  --lyp $(KLAYOUT_DIR)/asap7.lyp --lyt $(KLAYOUT_DIR)/asap7.lyt --forbidden $(ABOVE_TOP_LAYERS),shapes on M8)
 	$(call expect_failure,scan-shift,$(PYTHON) scripts/scan_chains.py --netlist $(BAD_INPUTS)/scan_enable_tied_low.v \
@@ -176,6 +180,10 @@ checks-fail-demo: $(TECH_LEF)
 	$(call expect_failure,handoff-abstract,$(PYTHON) scripts/check_abstract.py --lef $(BAD_INPUTS)/crowded_block.lef \
 	  --def $(BAD_BLOCK) --macro crowded_block --tech-lef $(TECH_LEF) --top-layer $(ABSTRACT_TOP_LAYER) \
 	  --forbidden $(ABOVE_TOP_LAYERS),the LEF no obstruction there)
+	$(call expect_failure,handoff-abstract-pin-order,$(PYTHON) $(BAD_INPUTS)/swap_pin_places.py $(HANDOFF_DIR)/$(DESIGN).lef \
+	  $(DEMO_DIR)/bus_out_of_order.lef 'wd_tdata[7]' 'wd_tdata[8]' && $(PYTHON) scripts/check_abstract.py \
+	  --lef $(DEMO_DIR)/bus_out_of_order.lef --def $(HANDOFF_DEF) --macro $(DESIGN) --tech-lef $(TECH_LEF) \
+	  --macro-lefs $(MACRO_LEFS) --top-layer $(ABSTRACT_TOP_LAYER) --forbidden $(ABOVE_TOP_LAYERS),bus wd_tdata is out of bit order)
 	$(call expect_failure,handoff-netlist,$(call prove_netlist,$(HANDOFF_NETLIST),$(DEMO_DIR)/equivalence,$(BAD_INPUTS)/and_gate_as_or.sed),netlist: FAIL)
 	$(call expect_failure,handoff-sdc,CHECK_NETLIST=$(HANDOFF_NETLIST) CHECK_SDC=$(BAD_INPUTS)/unmatched_port.sdc \
 	  CHECK_LIBS="$(SLOW_LIBS)" LAYOUT_LEFS="$(LAYOUT_LEFS)" $(call run_layout_script,scripts/check_sdc_view.tcl),SDC VIEW FAIL)

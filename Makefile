@@ -78,7 +78,7 @@ define record_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
 endef
 
-.PHONY: hold-correlation FORCE
+.PHONY: hold-correlation cell-count FORCE
 FORCE:
 
 .PHONY: all stack synth synth-unit floorplan pdn place cts route finish eco \
@@ -198,6 +198,12 @@ $(CORRELATION_DIR)/%.pass: $(ECO_DB) scripts/hold_correlation.tcl scripts/hold_c
 	$(PYTHON) scripts/hold_correlation.py --signoff $(SIGNOFF_DIR)/timing/$*/FF/sta.tsv \
 	  --flow $(CORRELATION_DIR)/$*.rpt --count 100 --tolerance $(CORRELATION_LIMIT_PS) --label $*
 	@touch $@
+
+# CELL COUNT BY STAGE
+# Cells as sign-off counts them, at each stage's database, by the stage or
+# repair that made them.
+cell-count: $(ECO_DB)
+	$(PYTHON) scripts/cell_count.py $(foreach stage,4_place 5_cts 6_route 8_eco,$(stage)=$(PNR_DIR)/$(stage).def)
 
 # GDS
 # KLayout streams a finished DEF with the platform's layer map and puts the

@@ -271,7 +271,59 @@ ci-signoff:
 floorplan-check: $(PLACE_DB)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --netlist $(SYNTH_NETLIST)
 
-ci: ci-signoff bench-random-starts ci-flow floorplan-check equivalence early
+# CI branches
+# The sign-off checks and the flow run side by side on the 15 cores. The
+# sign-off command builds the bench three times (bench, coverage and mutants)
+# on 4 cores each, and with 12 cores the three builds run at once instead of
+# two and then one. The flow branch takes the other 3.
+CI_DIR             := $(BUILD)/ci
+CI_SIGNOFF_THREADS := 12
+CI_FLOW_THREADS    := 3
+CI_SIGNOFF_STEPS   := ci-signoff
+CI_FLOW_STEPS      := bench-random-starts ci-flow floorplan-check equivalence early
+
+# Each step is a make of its own, with its output in build/ci/STEP.log. The
+# thread count goes on that make's command line, so the default of 8 stays
+# for local builds. Every step of a branch gets the same count, because the
+# layout stamps hold it and a new count would redo the layout. After a failed
+# step the rest of its branch is not run, and the other branch goes on.
+# $(call ci_branch,THREADS,STEPS)
+define ci_branch
+failed=0; \
+for step in $(2); do \
+  if [ $$failed -ne 0 ]; then \
+    echo "NOT-RUN 0" > $(CI_DIR)/$$step.result; \
+    continue; \
+  fi; \
+  start=$$(date +%s); \
+  $(MAKE) --no-print-directory THREADS=$(1) SIM_THREADS=$(1) $$step > $(CI_DIR)/$$step.log 2>&1 || failed=1; \
+  if [ $$failed -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
+  echo "$$verdict $$(( $$(date +%s) - start ))" > $(CI_DIR)/$$step.result; \
+done; \
+exit $$failed
+endef
+
+# The logs are shown once both branches have ended, since make's output
+# would interleave.
+ci:
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@start=$$(date +%s); \
+	( $(call ci_branch,$(CI_SIGNOFF_THREADS),$(CI_SIGNOFF_STEPS)) ) & signoff_branch=$$!; \
+	( $(call ci_branch,$(CI_FLOW_THREADS),$(CI_FLOW_STEPS)) ) & flow_branch=$$!; \
+	wait $$signoff_branch; signoff_status=$$?; \
+	wait $$flow_branch; flow_status=$$?; \
+	for step in $(CI_SIGNOFF_STEPS) $(CI_FLOW_STEPS); do \
+	  if [ -f $(CI_DIR)/$$step.log ]; then \
+	    echo "=== $$step, $(CI_DIR)/$$step.log"; \
+	    cat $(CI_DIR)/$$step.log; \
+	  fi; \
+	done; \
+	echo "=== CI steps"; \
+	for step in $(CI_SIGNOFF_STEPS) $(CI_FLOW_STEPS); do \
+	  printf '%-20s %-8s %5s s\n' $$step $$(cat $(CI_DIR)/$$step.result 2>/dev/null || echo "NO-RESULT 0"); \
+	done; \
+	printf '%-20s %-8s %5s s\n' all "" $$(( $$(date +%s) - start )); \
+	[ $$signoff_status -eq 0 ] && [ $$flow_status -eq 0 ]
 
 
 # BUMP SOURCES

@@ -78,7 +78,7 @@ define record_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
 endef
 
-.PHONY: hold-correlation cell-count FORCE
+.PHONY: hold-correlation hold-account cell-count leakage FORCE
 FORCE:
 
 .PHONY: all stack synth synth-unit floorplan pdn place cts route finish eco \
@@ -187,6 +187,7 @@ SIGNOFF_DIR        := $(BUILD)/signoff/$(DESIGN)
 CORRELATION_DIR    := $(BUILD)/checks/hold_correlation
 CORRELATION_MODES  := func scan_shift
 CORRELATION_LIMIT_PS := 1.0
+HOLD_MARGIN_PS := $(shell sed -n 's/^set hold_margin \([0-9.]*\).*/\1/p' $(FLOW_DIR)/settings.tcl)
 
 hold-correlation: $(CORRELATION_MODES:%=$(CORRELATION_DIR)/%.pass)
 
@@ -199,11 +200,46 @@ $(CORRELATION_DIR)/%.pass: $(ECO_DB) scripts/hold_correlation.tcl scripts/hold_c
 	  --flow $(CORRELATION_DIR)/$*.rpt --count 100 --tolerance $(CORRELATION_LIMIT_PS) --label $*
 	@touch $@
 
+# HOLD ACCOUNT
+# Every hold cell of the final layout by the stage that inserted it, the mode
+# whose check needs it, the class of its path and the clock skew there,
+# timed at FF with the last whole sign-off run's parasitics, a mode in a
+# session. The layout before the ECO is timed too, with the ECO's own
+# parasitics, to show what the ECO found.
+ACCOUNT_DIR := $(BUILD)/checks/hold_account
+
+$(ACCOUNT_DIR)/8_eco/%.log: $(ECO_DB) scripts/hold_accounting.tcl
+	$(call layout,scripts/hold_accounting.tcl,$@,IN_DB=$(ECO_DB) ACCOUNT_SPEF=$(SIGNOFF_DIR)/parasitics/FF.spef \
+	  CHECK_SDC=$(call mode_sdc,$*) ACCOUNT_MODE=$* ACCOUNT_DIR=$(@D))
+
+$(ACCOUNT_DIR)/7_finish/%.log: $(FINISH_DB) scripts/hold_accounting.tcl
+	$(call layout,scripts/hold_accounting.tcl,$@,IN_DB=$(FINISH_DB) ACCOUNT_SPEF=$(ECO_PARASITICS)/FF.spef \
+	  CHECK_SDC=$(call mode_sdc,$*) ACCOUNT_MODE=$* ACCOUNT_DIR=$(@D))
+
+hold-account: $(foreach stage,8_eco 7_finish,$(CORRELATION_MODES:%=$(ACCOUNT_DIR)/$(stage)/%.log)) scripts/hold_accounting.py
+	$(PYTHON) scripts/hold_accounting.py --account-dir $(ACCOUNT_DIR)/8_eco --before $(ACCOUNT_DIR)/7_finish \
+	  --cts-def $(PNR_DIR)/5_cts.def --route-def $(PNR_DIR)/6_route.def --eco-def $(PNR_DIR)/8_eco.def \
+	  --signoff-timing $(SIGNOFF_DIR)/timing --margin $(HOLD_MARGIN_PS) --output $(ACCOUNT_DIR)/account.txt
+	@cat $(ACCOUNT_DIR)/account.txt
+
 # CELL COUNT BY STAGE
 # Cells as sign-off counts them, at each stage's database, by the stage or
 # repair that made them.
 cell-count: $(ECO_DB)
 	$(PYTHON) scripts/cell_count.py $(foreach stage,4_place 5_cts 6_route 8_eco,$(stage)=$(PNR_DIR)/$(stage).def)
+
+# LEAKAGE
+# The final layout's leakage at the typical and slow corners, one corner a
+# session.
+LEAKAGE_CORNERS := TT SS
+LEAKAGE_DIR     := $(BUILD)/checks/leakage
+
+$(LEAKAGE_DIR)/%.log: $(ECO_DB) scripts/leakage.tcl
+	$(call layout,scripts/leakage.tcl,$@,IN_DB=$(ECO_DB) CHECK_CORNER=$* CHECK_LIBS="$(call corner_libs,$*)" \
+	  CHECK_SDC=$(FUNC_SDC) RC_SETUP=$(RC_SCRIPT))
+
+leakage: $(LEAKAGE_CORNERS:%=$(LEAKAGE_DIR)/%.log)
+	@grep -h "^LEAKAGE" $^
 
 # GDS
 # KLayout streams a finished DEF with the platform's layer map and puts the

@@ -4,9 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and saw only the requirements and the plan. Each finding below came with a
 failing case, and the plan was corrected for each. A second review of the
-plan added cases 10 to 14. Cases 15 to 18 came later, from sign-off runs, a
-random-start probe, the ordering model and the mutant check, and are kept
-here with the same columns. The last column names the bench run, model check
+plan added cases 10 to 14. Cases 15 to 19 came later, from sign-off runs, a
+random-start probe, the ordering model, the mutant check and a reading of the
+release 1.0 hand-off, and are kept here with the same columns. The last column names the bench run, model check
 or flow run in this repository that covers the case.
 
 .. list-table::
@@ -193,3 +193,17 @@ or flow run in this repository that covers the case.
        every row bit of every bank is written and read both set and clear.
        The mutant stays a listed survivor (29 of 30 caught).
      - bench ``test=ordering``; mutant check, run 07
+   * - 19
+     - In release 1.0 the pins of each zone followed their names as text
+       (``sq_data[0]``, ``sq_data[100]``, ``sq_data[101]``, ...), and the
+       integration notes asked the controller to follow that order. At the
+       chip the 512-bit SQ bus and both 128-bit data buses would have crossed
+       over themselves in the gap to the controller, on M1 to M7 only.
+     - high
+     - Every bus stands in bit order along its edge from bit 0 at the south
+       (west edge) or west (north edge) end, handshake before bit 0, TUSER
+       after TDATA, zones unchanged. The floorplan script sorts each bus by
+       its numeric index.
+     - floorplan check (CI, placed DEF) and ``handoff-check-abstract`` (LEF),
+       both seen to fail on a copy with ``wd_tdata[7]`` and ``wd_tdata[8]``
+       swapped (``make checks-fail-demo``); run 10

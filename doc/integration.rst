@@ -7,8 +7,8 @@ carries four copies, each beside its own PCIe controller. These notes say
 what the chip team must do to place, time and feed the copies, and what it
 may rely on. The behaviour at the ports is in the interface specification.
 
-Every figure names the run that made it. Run 08 is the sign-off of
-release 1.0 (commit 8345600) on the layout ``8_eco``, with ``make
+Every figure names the run that made it. Run 10 is the sign-off of
+release 1.1 (commit 4b88e26) on the layout ``8_eco``, with ``make
 handoff-check`` and ``make hold-correlation`` on the same build (its run
 record and the sign-off report).
 
@@ -23,7 +23,7 @@ view                        content
 ==========================  ==================================================
 ``nvme_qex.gds``            the layout, nothing above M7. The SRAMs are black
                             boxes.
-``nvme_qex.lef``            the abstract, pins in the layout's order
+``nvme_qex.lef``            the abstract, every bus in bit order
 ``nvme_qex_SS.lib``,        timing models, each written in a session of its
 ``_TT.lib``, ``_FF.lib``    own from the functional SDC with its drivers left
                             out
@@ -59,30 +59,56 @@ The abstract has 1,106 signal pins and the supply pins VDD and VSS. Every
 signal pin is a 0.288 um stub at the edge, on M4 along the west edge and on
 M5 along the north edge.
 
-==================  ======  ================  =================================
-zone                layer   position (um)     pins
-==================  ======  ================  =================================
-``sq_``             M4      y 97.9 to 196.4   ``sq_data``, ``sq_ready``,
-                                              ``sq_valid`` (514)
-``cq_``, ``fr_``    M4      y 67.0 to 94.5    ``cq_`` (130), ``fr_`` (14)
-``wd_``             M4      y 34.6 to 63.6    ``wd_`` (152)
-``rd_``             M4      y 5.4 to 34.4     ``rd_`` (152)
-AXI4-Lite, ``irq``  M5      x 2.6 to 63.1     ``s_axil_`` (106), ``irq``
-``ctl_phase``,      M5      x 63.6 to 68.3    ``ctl_phase``, ``core_rst_n``,
-clock, resets                                 ``clk``, ``ctl_rst_n``
-scan                M5      x 71.5 to 131.5   ``scan_en``, then ``scan_in[i]``
-                                              beside ``scan_out[i]`` from
-                                              i = 0 (west) to 15
-==================  ======  ================  =================================
+Each bus stands in bit order along its edge, bit 0 first, so that the index
+grows with the coordinate: from south to north on the west edge and from
+west to east on the north edge. The controller's east edge faces our west
+edge, so the controller places each bus in the same order from its south
+end, and every wire crosses the gap straight at its own height. A bus's
+handshake stands just before its bit 0, and TUSER continues after the top
+bit of its TDATA. Pin positions are the centres of the stubs (run 10):
 
-West pins stand at least 0.192 um apart (four M4 tracks) and north pins at
-least 0.48 um. Within each west zone (north to south) and within the
-AXI4-Lite zone (west to east) the pins follow the order of their names as
-text: ``sq_data[0]``, ``sq_data[100]``, ``sq_data[101]`` and so on, then
-``sq_ready`` and ``sq_valid``. The bits of a bus are therefore not in bit
-order, and the controller's pins must follow the abstract. The scan pins
-are in bit order. The abstract lists its pins in the layout's order, and the
-hand-off check holds every pin's layer, edge and shape to the layout.
+==================  ======  =====================  ==============================
+bus                 edge    bit 0 to last bit      pins
+==================  ======  =====================  ==============================
+``rd_tvalid``,      west    y 5.292, 5.484,        1 each
+``rd_tready``,              5.676
+``rd_tlast``
+``rd_tdata``        west    y 5.868 to 30.252      128
+``rd_tuser``        west    y 30.444 to 34.284     21
+``wd_tvalid``,      west    y 34.476, 34.668,      1 each
+``wd_tready``,              34.860
+``wd_tlast``
+``wd_tdata``        west    y 35.052 to 59.436     128
+``wd_tuser``        west    y 59.628 to 63.468     21
+``fr_valid``,       west    y 66.876, 67.068       1 each
+``fr_ready``
+``fr_cid``          west    y 67.260 to 68.604     8
+``fr_idx``          west    y 68.796 to 69.372     4
+``cq_valid``,       west    y 69.564, 69.756       1 each
+``cq_ready``
+``cq_data``         west    y 69.948 to 94.332     128
+``sq_valid``,       west    y 97.740, 97.932       1 each
+``sq_ready``
+``sq_data``         west    y 98.124 to 196.236    512
+``s_axil_``         north   x 2.844 to 62.892      106, channels AW, W, B, AR, R,
+                                                   each valid and ready before
+                                                   its fields
+``irq``             north   x 63.372               1
+``clk``,            north   x 66.060, 66.684,      1 each
+``core_rst_n``,             67.308, 68.364
+``ctl_rst_n``,
+``ctl_phase``
+``scan_en``         north   x 71.532               1
+``scan_in``         north   x 73.548 to 101.532    16
+``scan_out``        north   x 103.500 to 131.484   16
+==================  ======  =====================  ==============================
+
+West pins stand 0.192 um apart (four M4 tracks) within a zone, with gaps of
+3.4 um between the zones, and north pins at least 0.48 um apart. The
+abstract lists its pins in the layout's order. The hand-off check holds
+every pin's layer, edge and shape to the layout, and every bus's order to
+the rule above (``make checks-fail-demo`` shows it failing on a copy of the
+abstract with two bits of ``wd_tdata`` swapped).
 
 Port budgets
 ------------
@@ -105,18 +131,18 @@ ports                                  input       output      clock
 The minimum input and output delays are 0, so every hold path at a port is
 covered inside the block for data that changes at the mean arrival or later.
 
-The mean arrival at each corner, from run 08:
+The mean arrival at each corner, from run 10:
 
 ========  ==================  ==================
 corner    mean, core_clk      mean, ctl_clk
 ========  ==================  ==================
-SS        234.6 ps            237.6 ps
-TT        174.1 ps            176.2 ps
-FF        140.7 ps            142.6 ps
+SS        251.1 ps            251.9 ps
+TT        187.9 ps            188.6 ps
+FF        152.9 ps            153.4 ps
 ========  ==================  ==================
 
 The port skew, the largest distance of the clock at a register on a port
-path from that mean, is 11.6 ps at the worst corner (run 08). The skew lies
+path from that mean, is 10.6 ps at the worst corner (run 10). The skew lies
 within the block's own timing, so the chip adds nothing for it.
 
 Clocks
@@ -138,10 +164,10 @@ driver on ``clk`` and 5% OCV:
 ==========  ========  =====================  ========  ===============================
 clock       corner    latest (earliest)      limit     run
 ==========  ========  =====================  ========  ===============================
-core_clk    SS        273.3 ps (226.1 ps)    350 ps    run 08
-ctl_clk     SS        262.1 ps (217.8 ps)    420 ps    run 08
-core_clk    FF        165.5 ps (139.2 ps)              run 08
-ctl_clk     FF        155.1 ps (132.3 ps)              run 08
+core_clk    SS        287.5 ps (245.0 ps)    350 ps    run 10
+ctl_clk     SS        274.5 ps (230.1 ps)    420 ps    run 10
+core_clk    FF        173.3 ps (147.6 ps)              run 10
+ctl_clk     FF        164.4 ps (141.5 ps)              run 10
 ==========  ========  =====================  ========  ===============================
 
 The timing models carry the tree's delay as ``min_clock_tree_path`` and
@@ -158,25 +184,24 @@ ports at FF:
 =============================================  ==========  ========
 ports                                          slack, FF   run
 =============================================  ==========  ========
-every input, functional (``scan_in[12]``)      14.6 ps     run 08
-streaming inputs (``rd_tdata[106]``)           15.7 ps     run 08
-AXI4-Lite inputs, functional                   21.9 ps     run 08
-every input, scan shift (``s_axil_araddr[1]``)  7.6 ps     run 08
-outputs (``s_axil_rdata[8]``)                  31.8 ps     run 08
+every input, functional (``rd_tdata[12]``)     16.9 ps     run 10
+AXI4-Lite inputs, functional                   22.6 ps     run 10
+every input, scan shift (``s_axil_wdata[2]``)   7.3 ps     run 10
+outputs (``sq_data[366]``)                     32.7 ps     run 10
 =============================================  ==========  ========
 
 This is enough because the budgets count from the mean arrival, and the
 controller's data cannot change before its own clock-to-output delay. The
 kit's LVT flop (DFFHQNx1) takes at least 26 ps from clock to output at FF,
 so a functional input of the block keeps hold with the controller's clock up
-to about 40 ps before the block's mean arrival (14.6 ps plus 26 ps), and a
-scan input in shift up to about 33 ps. An output keeps 31.8 ps, less the hold
+to about 42 ps before the block's mean arrival (16.9 ps plus 26 ps), and a
+scan input in shift up to about 33 ps. An output keeps 32.7 ps, less the hold
 time of the controller's flop, with the controller's clock after the mean
 arrival. The chip's tree must therefore hold each controller's clock within
 about 25 ps of its copy's mean arrival, and the chip checks that with its own
 tree. Flat timing at the top reads hold a few picoseconds worse than the
-block alone, and every register path inside the block keeps at least 7.6 ps
-at FF for that (run 08). The timing models read hold up to 1.42 ps lower
+block alone, and every register path inside the block keeps at least 7.3 ps
+at FF for that (run 10). The timing models read hold up to 1.56 ps lower
 than flat timing (see the results below), so the chip should keep 2 ps of
 margin on hold figures taken from the views.
 
@@ -211,7 +236,7 @@ Scan
 ----
 
 There are 16 chains, ``scan_in[i]`` to ``scan_out[i]``, of 840 to 841 flops
-(run 08). They shift at 100 MHz with ``scan_en`` high, which opens every
+(run 10). They shift at 100 MHz with ``scan_en`` high, which opens every
 clock gate, the divider's included, so every flop shifts on ``clk``. The
 chains invert, because the kit's scan flop has only an inverted output. The
 six reset synchronizer flops are not on a chain. ``scan_en`` must be low in
@@ -231,10 +256,10 @@ straps, and no other supply entry.
 ====================  ======================  ==============================
 figure                value                   run
 ====================  ======================  ==============================
-static drop, VDD      2.58% (18.0 mV)         run 08
-static drop, VSS      2.75% (19.2 mV)         run 08
-power                 48.2 mW                 run 08
-of it, nine SRAMs     35.9 mW (estimate)      run 08
+static drop, VDD      2.58% (18.0 mV)         run 10
+static drop, VSS      2.75% (19.2 mV)         run 10
+power                 48.5 mW                 run 10
+of it, nine SRAMs     35.9 mW (estimate)      run 10
 ====================  ======================  ==============================
 
 The power and the drop come from the testbench run ``+test=workload`` (16
@@ -265,7 +290,7 @@ controllers between them follows the same rules. The rules are these:
   and VDD at the north edge, and the M6 and M7 straps run to the outline. The
   copies must never abut: a copy's south rail would touch the VDD rail of the
   copy below it. The grid's shapes reach 0.023 um past the outline (hand-off
-  check, run 08), so every chip shape keeps its layer's spacing from that
+  check, run 10), so every chip shape keeps its layer's spacing from that
   line. Each copy is complete with its own bumps and needs no strap of the
   chip.
 * Pins. The 962 west pins run straight west on M4 to the controller, so the
@@ -289,13 +314,14 @@ the timing models at the ports do not rest on it.
 Hand-off check results
 ----------------------
 
-``make handoff-check`` on the views of ``8_eco`` (run 08):
+``make handoff-check`` on the views of ``8_eco`` (run 10):
 
 ====================  ======================================================
 check                 result
 ====================  ======================================================
 abstract              PASS: size 134.46 x 201.69 um, 962 west pins on M4,
-                      144 north pins on M5, order and shapes as in the DEF,
+                      144 north pins on M5, every bus in bit order, pin
+                      order and shapes as in the DEF,
                       no layer above M7, every wire and SRAM of the layout
                       under an obstruction on its layer
 netlist               PASS: proved equal to the RTL with ``scan_en`` held low,
@@ -319,12 +345,14 @@ separately):
 ========  =========  =========  ======================  ======================
 corner    setup      hold       clock to output, late   clock to output, early
 ========  =========  =========  ======================  ======================
-SS        +1.59 ps   -1.42 ps   +0.86 ps                -0.37 ps
-TT        +1.61 ps   -1.42 ps   +0.59 ps                -0.49 ps
-FF        +1.07 ps   -0.94 ps   +0.37 ps                -0.30 ps
+SS        +1.75 ps   -1.56 ps   +0.88 ps                -0.35 ps
+TT        +1.74 ps   -1.55 ps   +0.59 ps                -0.59 ps
+FF        +0.91 ps   -0.83 ps   +0.33 ps                -3.03 ps
 ========  =========  =========  ======================  ======================
 
-No arc differs by more than 2 ps. The worst setup and hold differences lie
+No arc is optimistic by more than 2 ps. The early clock to output of
+``cq_ready`` at FF reads 3.03 ps early in the model, which is pessimistic for
+the chip's hold check, within the 10 ps allowed. The worst setup and hold differences lie
 at the scan inputs. In the views of run 07, the output ``sq_data[409]`` read
 369 ps late at SS, and setup at five valid and ready inputs up to 6.0 ps
 pessimistic, because nine output nets also fed logic inside the block.

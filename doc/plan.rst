@@ -88,6 +88,28 @@ case 11): each new command then overlaps one of them with a probability of
 commands are held. Twelve slots are full with a probability below 0.1%. The
 counts of each run are in the run records.
 
+The specification's size of about 50,000 instances is the count as placed,
+before the clock tree and repairs. The release's own run (run 10) places
+50,383 cells, counted as sign-off counts them (no fill, decap, tap or
+macro). Each later stage adds cells, by ``make cell-count`` on the same
+build:
+
+=================  ========  ==========================================
+stage              cells     added
+=================  ========  ==========================================
+placement          50,383    (493 of them the scan-enable tree, 2,301
+                             from placement's own repair)
+clock tree stage   +6,110    282 port buffers, 1,614 clock-tree buffers,
+                             4,040 hold cells, +174 net from timing
+                             repair
+routing            +1,415    hold cells
+sign-off ECO       +1,299    hold cells
+final              59,207    as sign-off counts them (run 10)
+=================  ========  ==========================================
+
+So the placed count meets the size, and the final count is 18% above it,
+mostly hold cells (6,754).
+
 Outline. With 52% starting utilization and nine macros of 702 um2,
 W x 1.5W = (cell area + 6,318 um2) / 0.52. The outline is computed from the
 first synthesis and frozen at RTL freeze.
@@ -135,6 +157,33 @@ the shadow banks in the east.
 * North: the registers and error log under the ``s_axil_`` pins, the clock
   pin, divider and ``ctl_phase`` at the centre and the scan pins to the east.
 * Streaming pins are on M4, the north pins on M5.
+
+Pin order. Every bus stands in bit order along its edge, with bit 0 at the
+south end on the west edge and at the west end on the north edge, so that
+the index grows with the coordinate. The controller faces our west edge with
+its own east edge, and its floorplan counts y the same way as ours. With both
+edges in ascending order from the south, the controller places a bus as it
+would any other, and each wire crosses the gap at its own height on one M4
+track, without crossing another bit of the bus in the gap, where the chip
+has only M1 to M7. Each handshake (valid, ready, and last for a stream)
+stands just before bit 0 of its bus, and TUSER follows the top bit of its
+TDATA, as in the AXI4-Stream packing. Along the west edge, from south to
+north:
+
+* ``rd_tvalid``, ``rd_tready``, ``rd_tlast``, ``rd_tdata[0]`` to ``[127]``,
+  ``rd_tuser[0]`` to ``[20]``, then the same for ``wd_``
+* ``fr_valid``, ``fr_ready``, ``fr_cid[0]`` to ``[7]``, ``fr_idx[0]`` to
+  ``[3]``, then ``cq_valid``, ``cq_ready``, ``cq_data[0]`` to ``[127]``
+* ``sq_valid``, ``sq_ready``, ``sq_data[0]`` to ``[511]``
+
+so the zones keep their order from north to south (``sq_``, ``cq_`` and
+``fr_``, ``wd_``, ``rd_``). Along the north edge, from west to east, stand
+the AXI4-Lite channels in the order AW, W, B, AR, R (each with valid and
+ready before its fields), ``irq``, then ``clk``, ``core_rst_n``,
+``ctl_rst_n`` and ``ctl_phase`` at the centre, and ``scan_en``,
+``scan_in[0]`` to ``[15]`` and ``scan_out[0]`` to ``[15]`` over the macros.
+The floorplan script takes each bus by name and sorts its bits by index,
+and the floorplan check and the abstract's hand-off check hold this order.
 
 Power grid
 ----------

@@ -130,6 +130,17 @@ the standard-cell area without taps, fill and decap.
      - 10,055
      - 59,723 placed
      - ``08-release.rst``
+   * - 10 release 1.1, buses in bit order
+     - 4b88e26
+     - sign-off, PASS
+     - +82.0
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 9,968
+     - 59,207 placed
+     - ``10-release-1.1.rst``
 
 Closed and open
 ---------------

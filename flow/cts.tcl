@@ -162,6 +162,15 @@ puts "TRUNK [llength $trunk_nets] nets on rule $clock_trunk_rule"
 estimate_parasitics -placement
 read_layout_constraints $sdc_file
 
+# SCAN ORDER
+# Stitched by location, a chain often hops between flops on different leaves
+# of the tree, and hold repair pads most such hops. Each chain keeps its
+# flops but is stitched again by leaf, leaves in falling order of their
+# clock arrival at the fast corner, so that a hop between leaves lands on an
+# earlier clock.
+source [file join [file dirname [info script]] scan_order.tcl]
+estimate_parasitics -placement
+
 # TIMING REPAIR
 repair_design
 repair_timing -setup -setup_margin $setup_margin

@@ -97,6 +97,7 @@ set track_share_limit 0.20
 # PLACEMENT
 set place_density 0.60
 set scan_chains 16
+set scan_order_step_ps 5             ;# clock arrival step of the chain order after the tree
 set scan_en_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out

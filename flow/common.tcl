@@ -64,6 +64,16 @@ proc require_full_rows {block} {
   }
 }
 
+# HOLD REPAIR
+# The don't-use list bars the kit's delay cells, which keeps them out of
+# setup repair. Hold repair alone may use them, since a delay cell gives more
+# delay for its area than a chain of buffers.
+proc repair_hold {margin args} {
+  unset_dont_use $::hold_delay_cells
+  repair_timing -hold -hold_margin $margin {*}[tool_options repair_hold] {*}$args
+  set_dont_use $::hold_delay_cells
+}
+
 # REPORTS
 proc report_corner_slack {stage} {
   foreach corner {slow fast} {

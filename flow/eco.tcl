@@ -42,7 +42,7 @@ if {$setup_slack < 0} {
   repair_timing -setup -setup_margin $eco_setup_margin {*}[tool_options eco_repair_timing]
 }
 if {$hold_slack < $eco_hold_margin} {
-  repair_timing -hold -hold_margin $eco_hold_margin {*}[tool_options eco_repair_timing]
+  repair_hold $eco_hold_margin {*}[tool_options eco_repair_timing]
 }
 
 # Cells that kept their place and size are locked while the new and resized

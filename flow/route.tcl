@@ -30,7 +30,7 @@ report_corner_slack global_route
 # TIMING REPAIR
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

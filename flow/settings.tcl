@@ -125,6 +125,7 @@ set core_insertion_limit 350          ;# ps, at SS
 set control_insertion_limit 420
 set setup_margin 10                   ;# ps
 set hold_margin 6
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ROUTE
 set routing_adjustments {M2-M7 0.2 M4 0.15 M6-M7 0.1}

@@ -123,7 +123,9 @@ set clock_max_skew 30                 ;# ps
 set sram_clock_pin clk
 set core_insertion_limit 350          ;# ps, at SS
 set control_insertion_limit 420
-set setup_margin 10                   ;# ps
+# Setup repair works on every path under 110 ps of slack. Without it the
+# slack at SS moved with each placement (+140 to +82 ps in runs 05 to 10).
+set setup_margin 110                  ;# ps
 set hold_margin 6
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
@@ -138,4 +140,4 @@ set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}   ;# every threshold
 # ECO
 set eco_parasitics [setting_from_env ECO_PARASITICS build/signoff/eco-input/parasitics]
 set eco_setup_margin 0                ;# ps
-set eco_hold_margin 6                 ;# ps, for at least 5 at sign-off
+set eco_hold_margin 7                 ;# ps, for at least 6 at sign-off

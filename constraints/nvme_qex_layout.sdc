@@ -5,6 +5,13 @@ set core_input_budget 460
 set core_output_budget 400
 set control_budget 1140
 source constraints/nvme_qex_margins.sdc
+
+# The port reference is the register nearest the mean clock arrival. Two
+# registers 0.03 ps apart in mean arrival differed by 0.9 ps in early
+# arrival, and a layout session that chose the other one read input hold
+# 0.95 ps better than sign-off (run 10). Layout therefore repairs the inputs
+# for 2 ps more hold.
+set port_hold_allowance 2
 source constraints/nvme_qex_ports.sdc
 
 # TEST MODE

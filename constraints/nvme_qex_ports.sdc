@@ -14,11 +14,18 @@ if {[info exists ::port_reference_corner]} {
   set control_outside [at_mean_arrival $control_clock]
 }
 
+# A layout session may ask for more hold at the inputs than the budgets
+# give (port_hold_allowance, in ps).
+if {![info exists port_hold_allowance]} {
+  set port_hold_allowance 0
+}
+set input_hold_delay [expr {-$port_hold_allowance}]
+
 # STREAMING PORTS AND CONTROL PHASE
 set streaming_inputs [get_ports -filter "direction == input" {sq_* cq_* fr_* wd_* rd_*}]
 set streaming_outputs [get_ports -filter "direction == output" {sq_* cq_* fr_* wd_* rd_* ctl_phase}]
 set_input_delay {*}$core_outside -max $core_input_budget $streaming_inputs
-set_input_delay {*}$core_outside -min 0 $streaming_inputs
+set_input_delay {*}$core_outside -min $input_hold_delay $streaming_inputs
 set_output_delay {*}$core_outside -max $core_output_budget $streaming_outputs
 set_output_delay {*}$core_outside -min 0 $streaming_outputs
 
@@ -26,13 +33,13 @@ set_output_delay {*}$core_outside -min 0 $streaming_outputs
 set control_inputs [get_ports -filter "direction == input" s_axil_*]
 set control_outputs [get_ports -filter "direction == output" {s_axil_* irq}]
 set_input_delay {*}$control_outside -max $control_budget $control_inputs
-set_input_delay {*}$control_outside -min 0 $control_inputs
+set_input_delay {*}$control_outside -min $input_hold_delay $control_inputs
 set_output_delay {*}$control_outside -max $control_budget $control_outputs
 set_output_delay {*}$control_outside -min 0 $control_outputs
 
 # SCAN DATA
 set_input_delay {*}$core_outside -max $core_input_budget [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
+set_input_delay {*}$core_outside -min $input_hold_delay [get_ports scan_in*]
 set_output_delay {*}$core_outside -max $core_output_budget [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 

@@ -165,13 +165,20 @@ proc report_insertion_delay {stage limits} {
 # that a session of the fast corner alone does not, and port hold at the
 # fast corner read 10 ps better than at sign-off (run 06). In the layout's
 # sessions the SDC takes this instead: the pin that a one-corner session at
-# CORNER takes, by the helper's own measurements and order.
+# CORNER takes, by the helper's own measurements and order. The helper's
+# version for this tool counts the SRAM clock pins in the mean, where
+# sign-off's leaves them out, so they are left out here too.
 proc at_corner_mean_arrival {clock corner} {
   set found [::clock_arrival::sinks $clock]
   if {![dict exists $found $corner]} {
     return [list -clock $clock]
   }
-  set pins [dict get $found $corner]
+  set pins {}
+  dict for {pin time} [dict get $found $corner] {
+    if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      dict set pins $pin $time
+    }
+  }
   set mean [::clock_arrival::mean $pins]
   set ranked {}
   dict for {pin time} $pins {

@@ -14,7 +14,14 @@ setting are those of release 1.0.
 
 Run 10 is ``make signoff SIGNOFF_FLAGS=--record`` on commit 4b88e26 in a
 fresh clone with an empty build folder, at 8 threads. Run 11 is
-``make signoff SIGNOFF_FLAGS=--release`` on the commit that holds this record.
+``make signoff SIGNOFF_FLAGS=--release`` on commit 106d77e, which holds this
+record, in the same clone: nothing was rebuilt, and it ended with::
+
+    PASS  record       22 of 22 items passed
+    SIGNOFF PASS nvme_qex: 29 passed; not applicable: frozen, antenna,
+             rebuilt, levels, faults
+
+followed by ``make handoff-check``, in which all eight checks passed.
 
 Judged before routing
 ---------------------

@@ -141,6 +141,17 @@ the standard-cell area without taps, fill and decap.
      - 9,968
      - 59,207 placed
      - ``10-release-1.1.rst``
+   * - 11 release bars, 1.1
+     - 106d77e
+     - sign-off with ``--release``, PASS
+     - +82.0
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 9,968
+     - 59,207 placed
+     - ``10-release-1.1.rst``
 
 Closed and open
 ---------------

@@ -4,9 +4,10 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and saw only the requirements and the plan. Each finding below came with a
 failing case, and the plan was corrected for each. A second review of the
-plan added cases 10 to 14. Cases 15 to 19 came later, from sign-off runs, a
-random-start probe, the ordering model, the mutant check and a reading of the
-release 1.0 hand-off, and are kept here with the same columns. The last column names the bench run, model check
+plan added cases 10 to 14. Cases 15 to 21 came later, from sign-off runs, a
+random-start probe, the ordering model, the mutant check, a reading of the
+release 1.0 hand-off and the hold account of release 1.1, and are kept here
+with the same columns. The last column names the bench run, model check
 or flow run in this repository that covers the case.
 
 .. list-table::
@@ -207,3 +208,29 @@ or flow run in this repository that covers the case.
      - floorplan check (CI, placed DEF) and ``handoff-check-abstract`` (LEF),
        both seen to fail on a copy with ``wd_tdata[7]`` and ``wd_tdata[8]``
        swapped (``make checks-fail-demo``); run 10
+   * - 20
+     - In release 1.1, 6,754 of the 59,207 cells were hold cells, paid for at
+       every corner and in each of the tester's four copies. 3,986 sat on
+       scan hops, every one of them a hop between two leaves of the clock
+       tree (no hop within a leaf needed one); 1,903 were needed in neither
+       mode, 1,026 of the ECO's 1,299 among them; the kit's delay cells were
+       barred, so every path was padded with buffers.
+     - medium
+     - The chains are stitched again after the tree, by leaf and in falling
+       order of clock arrival. Hold repair may use the delay cells, and each
+       round repairs only the ends that miss its margin. Release 1.2 has
+       1,869 hold cells.
+     - ``make hold-account`` (by stage, mode, path class and skew);
+       ``make cell-count``; run 12
+   * - 21
+     - On the release 1.1 layout, the layout's session chose another port
+       reference register than sign-off's (0.03 ps apart in mean clock
+       arrival, 0.9 ps in early arrival at FF), read the ``s_axil_wdata``
+       inputs 0.95 ps better than sign-off in scan shift, and ``make
+       hold-correlation`` failed there.
+     - low
+     - Layout repairs every input for 2 ps more hold than the budgets ask,
+       and its mean clock arrival leaves out the SRAMs as sign-off's does.
+       The sign-off modes are unchanged.
+     - ``make hold-correlation`` (within 1 ps on the worst 100 endpoints of
+       each mode); run 12

@@ -7,10 +7,11 @@ carries four copies, each beside its own PCIe controller. These notes say
 what the chip team must do to place, time and feed the copies, and what it
 may rely on. The behaviour at the ports is in the interface specification.
 
-Every figure names the run that made it. Run 10 is the sign-off of
-release 1.1 (commit 4b88e26) on the layout ``8_eco``, with ``make
+Every figure names the run that made it. Run 12 is the sign-off of
+release 1.2, on commit b5dc8e3 and the layout ``8_eco``, with ``make
 handoff-check`` and ``make hold-correlation`` on the same build (its run
-record and the sign-off report).
+record and the sign-off report). The pins and their places are those of
+release 1.1 (run 10).
 
 Views
 -----
@@ -131,18 +132,18 @@ ports                                  input       output      clock
 The minimum input and output delays are 0, so every hold path at a port is
 covered inside the block for data that changes at the mean arrival or later.
 
-The mean arrival at each corner, from run 10:
+The mean arrival at each corner, from run 12:
 
 ========  ==================  ==================
 corner    mean, core_clk      mean, ctl_clk
 ========  ==================  ==================
-SS        251.1 ps            251.9 ps
-TT        187.9 ps            188.6 ps
-FF        152.9 ps            153.4 ps
+SS        253.1 ps            252.9 ps
+TT        189.7 ps            189.6 ps
+FF        154.4 ps            154.3 ps
 ========  ==================  ==================
 
 The port skew, the largest distance of the clock at a register on a port
-path from that mean, is 10.6 ps at the worst corner (run 10). The skew lies
+path from that mean, is 15.1 ps at the worst corner (run 12). The skew lies
 within the block's own timing, so the chip adds nothing for it.
 
 Clocks
@@ -164,10 +165,10 @@ driver on ``clk`` and 5% OCV:
 ==========  ========  =====================  ========  ===============================
 clock       corner    latest (earliest)      limit     run
 ==========  ========  =====================  ========  ===============================
-core_clk    SS        287.5 ps (245.0 ps)    350 ps    run 10
-ctl_clk     SS        274.5 ps (230.1 ps)    420 ps    run 10
-core_clk    FF        173.3 ps (147.6 ps)              run 10
-ctl_clk     FF        164.4 ps (141.5 ps)              run 10
+core_clk    SS        288.2 ps (242.0 ps)    350 ps    run 12
+ctl_clk     SS        275.1 ps (230.6 ps)    420 ps    run 12
+core_clk    FF        174.0 ps (148.3 ps)              run 12
+ctl_clk     FF        164.9 ps (141.9 ps)              run 12
 ==========  ========  =====================  ========  ===============================
 
 The timing models carry the tree's delay as ``min_clock_tree_path`` and
@@ -184,24 +185,24 @@ ports at FF:
 =============================================  ==========  ========
 ports                                          slack, FF   run
 =============================================  ==========  ========
-every input, functional (``rd_tdata[12]``)     16.9 ps     run 10
-AXI4-Lite inputs, functional                   22.6 ps     run 10
-every input, scan shift (``s_axil_wdata[2]``)   7.3 ps     run 10
-outputs (``sq_data[366]``)                     32.7 ps     run 10
+every input, functional (``rd_tdata[18]``)      8.4 ps     run 12
+AXI4-Lite inputs, functional                   23.6 ps     run 12
+every input, scan shift (``rd_tdata[18]``)      8.7 ps     run 12
+outputs (``sq_data[349]``)                     31.9 ps     run 12
 =============================================  ==========  ========
 
 This is enough because the budgets count from the mean arrival, and the
 controller's data cannot change before its own clock-to-output delay. The
 kit's LVT flop (DFFHQNx1) takes at least 26 ps from clock to output at FF,
 so a functional input of the block keeps hold with the controller's clock up
-to about 42 ps before the block's mean arrival (16.9 ps plus 26 ps), and a
-scan input in shift up to about 33 ps. An output keeps 32.7 ps, less the hold
+to about 34 ps before the block's mean arrival (8.4 ps plus 26 ps), and a
+scan input in shift up to about 34 ps. An output keeps 31.9 ps, less the hold
 time of the controller's flop, with the controller's clock after the mean
 arrival. The chip's tree must therefore hold each controller's clock within
 about 25 ps of its copy's mean arrival, and the chip checks that with its own
 tree. Flat timing at the top reads hold a few picoseconds worse than the
-block alone, and every register path inside the block keeps at least 7.3 ps
-at FF for that (run 10). The timing models read hold up to 1.56 ps lower
+block alone, and every register path inside the block keeps at least 7.0 ps
+at FF for that (run 12). The timing models read hold up to 1.79 ps lower
 than flat timing (see the results below), so the chip should keep 2 ps of
 margin on hold figures taken from the views.
 
@@ -236,7 +237,7 @@ Scan
 ----
 
 There are 16 chains, ``scan_in[i]`` to ``scan_out[i]``, of 840 to 841 flops
-(run 10). They shift at 100 MHz with ``scan_en`` high, which opens every
+(run 12), each stitched by leaf of the clock tree. They shift at 100 MHz with ``scan_en`` high, which opens every
 clock gate, the divider's included, so every flop shifts on ``clk``. The
 chains invert, because the kit's scan flop has only an inverted output. The
 six reset synchronizer flops are not on a chain. ``scan_en`` must be low in
@@ -256,10 +257,11 @@ straps, and no other supply entry.
 ====================  ======================  ==============================
 figure                value                   run
 ====================  ======================  ==============================
-static drop, VDD      2.58% (18.0 mV)         run 10
-static drop, VSS      2.75% (19.2 mV)         run 10
-power                 48.5 mW                 run 10
-of it, nine SRAMs     35.9 mW (estimate)      run 10
+static drop, VDD      2.58% (18.0 mV)         run 12
+static drop, VSS      2.75% (19.2 mV)         run 12
+power                 48.4 mW                 run 12
+of it, nine SRAMs     35.9 mW (estimate)      run 12
+leakage, TT and SS    1.23 mW, 1.82 mW        run 12 (``make leakage``)
 ====================  ======================  ==============================
 
 The power and the drop come from the testbench run ``+test=workload`` (16
@@ -290,7 +292,7 @@ controllers between them follows the same rules. The rules are these:
   and VDD at the north edge, and the M6 and M7 straps run to the outline. The
   copies must never abut: a copy's south rail would touch the VDD rail of the
   copy below it. The grid's shapes reach 0.023 um past the outline (hand-off
-  check, run 10), so every chip shape keeps its layer's spacing from that
+  check, run 12), so every chip shape keeps its layer's spacing from that
   line. Each copy is complete with its own bumps and needs no strap of the
   chip.
 * Pins. The 962 west pins run straight west on M4 to the controller, so the
@@ -314,7 +316,7 @@ the timing models at the ports do not rest on it.
 Hand-off check results
 ----------------------
 
-``make handoff-check`` on the views of ``8_eco`` (run 10):
+``make handoff-check`` on the views of ``8_eco`` (run 12):
 
 ====================  ======================================================
 check                 result
@@ -345,14 +347,15 @@ separately):
 ========  =========  =========  ======================  ======================
 corner    setup      hold       clock to output, late   clock to output, early
 ========  =========  =========  ======================  ======================
-SS        +1.75 ps   -1.56 ps   +0.88 ps                -0.35 ps
-TT        +1.74 ps   -1.55 ps   +0.59 ps                -0.59 ps
-FF        +0.91 ps   -0.83 ps   +0.33 ps                -3.03 ps
+SS        +2.15 ps   -1.79 ps   +0.88 ps                -0.35 ps
+TT        +1.65 ps   -1.48 ps   +0.59 ps                -5.19 ps
+FF        +1.28 ps   -1.12 ps   +0.33 ps                -0.49 ps
 ========  =========  =========  ======================  ======================
 
-No arc is optimistic by more than 2 ps. The early clock to output of
-``cq_ready`` at FF reads 3.03 ps early in the model, which is pessimistic for
-the chip's hold check, within the 10 ps allowed. The worst setup and hold differences lie
+No arc is optimistic by more than 2 ps. Setup at ``scan_in[1]`` at SS reads
+2.15 ps pessimistic, and the early clock to output of ``cq_ready`` at TT
+5.19 ps early, which is pessimistic for the chip's hold check; both lie
+within the 10 ps allowed. The worst setup and hold differences lie
 at the scan inputs. In the views of run 07, the output ``sq_data[409]`` read
 369 ps late at SS, and setup at five valid and ready inputs up to 6.0 ps
 pessimistic, because nine output nets also fed logic inside the block.

@@ -62,10 +62,14 @@ scan      ``core_clk`` 10 ns, every clock gate open        ``scan_en`` = 1
 shift
 ========  ===============================================  ==================
 
-There are 16 scan chains, balanced to within one flop and stitched by
-location after the first global placement. ASAP7's scan flop has only an
-inverted output, so the chains invert. The reset synchronizer flops are the
-only flops outside the chains.
+There are 16 scan chains, balanced to within one flop. Each chain takes the
+flops of one region of the die after the first global placement. Once the
+clock tree is built, each chain is stitched again by leaf of the tree: the
+flops of one leaf in a row, and the leaves in falling order of their clock
+arrival at the fast corner, in 5 ps steps. A hop within a leaf needs no
+hold repair, and a hop between leaves then lands on an earlier clock.
+ASAP7's scan flop has only an inverted output, so the chains invert. The
+reset synchronizer flops are the only flops outside the chains.
 
 Resets are asynchronous at their pins. Each is taken by a synchronizer of two
 flops with an asynchronous reset, followed by two plain flops, and only the
@@ -89,7 +93,7 @@ commands are held. Twelve slots are full with a probability below 0.1%. The
 counts of each run are in the run records.
 
 The specification's size of about 50,000 instances is the count as placed,
-before the clock tree and repairs. The release's own run (run 10) places
+before the clock tree and repairs. The release's own run (run 12) places
 50,383 cells, counted as sign-off counts them (no fill, decap, tap or
 macro). Each later stage adds cells, by ``make cell-count`` on the same
 build:
@@ -99,16 +103,30 @@ stage              cells     added
 =================  ========  ==========================================
 placement          50,383    (493 of them the scan-enable tree, 2,301
                              from placement's own repair)
-clock tree stage   +6,110    282 port buffers, 1,614 clock-tree buffers,
-                             4,040 hold cells, +174 net from timing
+clock tree stage   +3,873    282 port buffers, 1,614 clock-tree buffers,
+                             1,521 hold cells, +456 net from timing
                              repair
-routing            +1,415    hold cells
-sign-off ECO       +1,299    hold cells
-final              59,207    as sign-off counts them (run 10)
+routing            +126      212 hold cells, -86 net from timing repair
+sign-off ECO       +136      hold cells
+final              54,518    as sign-off counts them (run 12)
 =================  ========  ==========================================
 
-So the placed count meets the size, and the final count is 18% above it,
-mostly hold cells (6,754).
+So the placed count meets the size, and the final count is 9% above it.
+Release 1.1 ended at 59,207 cells with 6,754 hold cells (run 10); release
+1.2 has 1,869.
+
+Hold repair. Hold at FF is repaired to 6 ps at the clock-tree and routing
+stages, on their own parasitic estimates, and to 7 ps in the sign-off ECO,
+on sign-off's extraction, which leaves at least 5 ps at sign-off. Each round
+repairs only the ends that miss its margin, since a round that keeps slack
+in hand at the others pads again what routing has already slowed. Hold
+repair may use the kit's delay cells (HB1xp67 to HB4xp67, RVT), which give
+more delay for their area than a chain of buffers, while setup repair never
+does. Inputs are repaired for 2 ps more hold in layout than the budgets ask,
+because the port reference register, the one nearest the mean clock arrival,
+can differ from sign-off's by a register whose early arrival lies up to
+1 ps away. Setup is repaired on every path under 110 ps of slack, so that
+the slack at SS no longer moves by tens of picoseconds with each placement.
 
 Outline. With 52% starting utilization and nine macros of 702 um2,
 W x 1.5W = (cell area + 6,318 um2) / 0.52. The outline is computed from the

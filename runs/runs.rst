@@ -152,6 +152,17 @@ the standard-cell area without taps, fill and decap.
      - 9,968
      - 59,207 placed
      - ``10-release-1.1.rst``
+   * - 12 release 1.2, hold repair
+     - b5dc8e3
+     - sign-off, PASS
+     - +145.3
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 9,608
+     - 54,518 placed
+     - ``12-release-1.2.rst``
 
 Closed and open
 ---------------

@@ -6,16 +6,16 @@ nvme_qex,bench_sq_cmds_per_cycle,1
 nvme_qex,bench_steady_end_ns,22530.5
 nvme_qex,bench_steady_start_ns,3820
 nvme_qex,bench_wd_bytes_per_cycle,16
-nvme_qex,cell_area_um2,9967.73
+nvme_qex,cell_area_um2,9607.53
 nvme_qex,core_area_um2,27119.2
 nvme_qex,die_area_um2,27119.2
 nvme_qex,excepted_endpoints,24
 nvme_qex,exceptions,4
-nvme_qex,hold_slack_ns,0.00729
+nvme_qex,hold_slack_ns,0.007042
 nvme_qex,max_delays_ns,1.142
 nvme_qex,period_ns,1.14286
-nvme_qex,power_mw,48.533
-nvme_qex,setup_slack_ns,0.082008
+nvme_qex,power_mw,48.4454
+nvme_qex,setup_slack_ns,0.145268
 nvme_qex,synth_cells,47624
 nvme_qex,timed_endpoints,59466
-nvme_qex,wire_length_um,404269
+nvme_qex,wire_length_um,409935

@@ -7,8 +7,15 @@ repair. Release 1.2 takes the hold repair back at its causes. The RTL, the
 bench and the floorplan are those of release 1.1.
 
 Run 12 is ``make signoff SIGNOFF_FLAGS=--record`` on commit b5dc8e3 in a
-fresh clone with an empty build folder, at 8 threads; run 13 is
-``--release`` on the commit that holds this record. The final DEF of run 12
+fresh clone with an empty build folder, at 8 threads. Run 13 is
+``make signoff SIGNOFF_FLAGS=--release`` on commit e57de09, which holds this
+record, in the same clone: nothing was rebuilt, and it ended with::
+
+    PASS  record       22 of 22 items passed
+    SIGNOFF PASS nvme_qex: 29 passed; not applicable: frozen, antenna,
+             rebuilt, levels, faults
+
+followed by ``make handoff-check``, in which all eight checks passed. The final DEF of run 12
 is byte-identical to that of the last trial build (sha256 f0658e41...).
 
 The account of release 1.1

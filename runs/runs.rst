@@ -163,6 +163,17 @@ the standard-cell area without taps, fill and decap.
      - 9,608
      - 54,518 placed
      - ``12-release-1.2.rst``
+   * - 13 release bars, 1.2
+     - e57de09
+     - sign-off with ``--release``, PASS
+     - +145.3
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 9,608
+     - 54,518 placed
+     - ``12-release-1.2.rst``
 
 Closed and open
 ---------------

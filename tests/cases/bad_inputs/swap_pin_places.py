@@ -5,28 +5,23 @@ import sys
 from pathlib import Path
 
 
-def swap_def(text, first, second):
-    places = {}
-    for name in (first, second):
-        found = re.search(rf"^\s*- {re.escape(name)} .*?(\+ (?:PLACED|FIXED) \( -?\d+ -?\d+ \) \w+)",
-                          text, re.MULTILINE | re.DOTALL)
-        if not found:
-            raise ValueError(f"no placed pin {name}")
-        places[name] = found
-    one, two = sorted(places.values(), key=lambda found: found.start(1))
-    return (text[:one.start(1)] + two.group(1) + text[one.end(1):two.start(1)]
-            + one.group(1) + text[two.end(1):])
+# The part of each pin's entry that gives its place: the PLACED or FIXED
+# clause in a DEF, the PORT block in a LEF.
+PLACES = {
+    "def": (r"^\s*- {name} .*?(\+ (?:PLACED|FIXED) \( -?\d+ -?\d+ \) \w+)", "no placed pin {name}"),
+    "lef": (r"^\s*PIN {name}\s*$.*?^(\s*PORT\s*$.*?^\s*END\s*$)", "no pin {name} with a PORT"),
+}
 
 
-def swap_lef(text, first, second):
-    shapes = {}
+def swap(text, first, second, kind):
+    pattern, missing = PLACES[kind]
+    places = []
     for name in (first, second):
-        found = re.search(rf"^\s*PIN {re.escape(name)}\s*$.*?^(\s*PORT\s*$.*?^\s*END\s*$)",
-                          text, re.MULTILINE | re.DOTALL)
+        found = re.search(pattern.format(name=re.escape(name)), text, re.MULTILINE | re.DOTALL)
         if not found:
-            raise ValueError(f"no pin {name} with a PORT")
-        shapes[name] = found
-    one, two = sorted(shapes.values(), key=lambda found: found.start(1))
+            raise ValueError(missing.format(name=name))
+        places.append(found)
+    one, two = sorted(places, key=lambda found: found.start(1))
     return (text[:one.start(1)] + two.group(1) + text[one.end(1):two.start(1)]
             + one.group(1) + text[two.end(1):])
 
@@ -40,9 +35,9 @@ def main():
     args = parser.parse_args()
 
     text = Path(args.source).read_text()
-    swap = swap_lef if args.source.endswith(".lef") else swap_def
+    kind = "lef" if args.source.endswith(".lef") else "def"
     try:
-        Path(args.target).write_text(swap(text, args.first, args.second))
+        Path(args.target).write_text(swap(text, args.first, args.second, kind))
     except ValueError as error:
         print(f"{args.source}: {error}")
         return 1

@@ -184,7 +184,8 @@ What failed or was not checked
   slack plus the controller's clock-to-output (integration notes).
 * The hold account's session reads 78 of 2,426 chain exits more than 1 ps
   below sign-off in the functional mode, up to 13.9 ps, the ``ctl_clk``
-  inputs among them. Its "neither" column is then, if anything, too small.
-  The cause was not looked for.
+  inputs among them, and over every endpoint the output ports read up to
+  19 ps below sign-off's (which gives them at least 31.9 ps). Its "neither"
+  column is then, if anything, too small. The cause was not found.
 * The stitching by leaf was judged by hold cells and hop length, not by the
   scan shift power, which no target asks for.

@@ -3,6 +3,7 @@ DESIGN  := nvme_qex
 # depend on it. The signed-off layout was built with 8.
 THREADS ?= 8
 BUILD   ?= build
+CHECKS_DIR := $(BUILD)/checks
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM  := $(FLOW_HOME)/platforms/asap7
@@ -58,9 +59,11 @@ PHYSICAL_CELLS := $(foreach vt,L R SL,TAPCELL_ASAP7_75t_$(vt) TAPCELL_WITH_FILLE
                     $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
 
 # CONSTRAINTS
-FUNC_SDC       := constraints/$(DESIGN)_func.sdc
-SCAN_SHIFT_SDC := constraints/$(DESIGN)_scan_shift.sdc
-LAYOUT_SDC     := constraints/$(DESIGN)_layout.sdc
+# A speed grade other than 875 MHz names its own files by SDC_PREFIX.
+SDC_PREFIX     ?= constraints/$(DESIGN)
+FUNC_SDC       := $(SDC_PREFIX)_func.sdc
+SCAN_SHIFT_SDC := $(SDC_PREFIX)_scan_shift.sdc
+LAYOUT_SDC     := $(SDC_PREFIX)_layout.sdc
 UNIT_SDC       := constraints/$(DESIGN)_unit.sdc
 SDC_FILES      := $(filter-out $(UNIT_SDC),$(wildcard constraints/*.sdc)) /opt/signoff/sdc.tcl
 
@@ -78,7 +81,7 @@ define record_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
 endef
 
-.PHONY: hold-correlation hold-account cell-count leakage FORCE
+.PHONY: hold-correlation setup-correlation worst-paths hold-account cell-count leakage FORCE
 FORCE:
 
 .PHONY: all stack synth synth-unit floorplan pdn place cts route finish eco \
@@ -184,7 +187,7 @@ $(eval $(call layout_stage,eco,$(ECO_DB),$(FINISH_DB) $(ECO_PARASITICS)/SS.spef,
 # parasitics, against sign-off's hold at FF, endpoint by endpoint, in each
 # mode. It reads the last whole sign-off run, so it follows make signoff.
 SIGNOFF_DIR        := $(BUILD)/signoff/$(DESIGN)
-CORRELATION_DIR    := $(BUILD)/checks/hold_correlation
+CORRELATION_DIR    := $(CHECKS_DIR)/hold_correlation
 CORRELATION_MODES  := func scan_shift
 CORRELATION_LIMIT_PS := 1.0
 HOLD_MARGIN_PS := $(shell sed -n 's/^set hold_margin \([0-9.]*\).*/\1/p' $(FLOW_DIR)/settings.tcl)
@@ -200,13 +203,42 @@ $(CORRELATION_DIR)/%.pass: $(ECO_DB) scripts/hold_correlation.tcl scripts/hold_c
 	  --flow $(CORRELATION_DIR)/$*.rpt --count 100 --tolerance $(CORRELATION_LIMIT_PS) --label $*
 	@touch $@
 
+# SETUP CORRELATION
+# The same for setup at the slow corner in the functional mode: the layout's
+# timing with sign-off's parasitics against sign-off's, on the worst 100
+# endpoints, with the ten largest differences listed.
+SETUP_CORRELATION_LIMIT_PS := 25
+
+setup-correlation: $(ECO_DB) scripts/hold_correlation.tcl scripts/hold_correlation.py
+	@mkdir -p $(CORRELATION_DIR)
+	$(call layout,scripts/hold_correlation.tcl,$(CORRELATION_DIR)/setup_func.log,IN_DB=$(ECO_DB) \
+	  CORRELATION_PARASITICS=$(SIGNOFF_DIR)/parasitics CHECK_SDC=$(call mode_sdc,func) CORRELATION_CHECK=setup \
+	  CORRELATION_ENDPOINTS=400 OUT_FILE=$(CORRELATION_DIR)/setup_func.rpt)
+	$(PYTHON) scripts/hold_correlation.py --check setup --signoff $(SIGNOFF_DIR)/timing/func/SS/sta.tsv \
+	  --flow $(CORRELATION_DIR)/setup_func.rpt --count 100 --tolerance $(SETUP_CORRELATION_LIMIT_PS) --label func --show 10
+
+# WORST PATHS BY CLASS
+# The worst setup endpoints at SS, one path each, grouped by the register
+# groups at their ends. The placed design is timed with ideal clocks and the
+# placement estimate, a routed one with the parasitics given.
+WORST_PATHS_DB   ?= $(PLACE_DB)
+WORST_PATHS_SPEF ?=
+WORST_PATHS_DIR  := $(CHECKS_DIR)/worst_paths
+
+worst-paths: $(WORST_PATHS_DB) scripts/worst_paths.tcl scripts/path_classes.py
+	@mkdir -p $(WORST_PATHS_DIR)
+	$(call layout,scripts/worst_paths.tcl,$(WORST_PATHS_DIR)/$(notdir $(WORST_PATHS_DB:.odb=.log)),IN_DB=$(WORST_PATHS_DB) \
+	  SPEF=$(WORST_PATHS_SPEF) CHECK_SDC=$(if $(WORST_PATHS_SPEF),$(FUNC_SDC),$(LAYOUT_SDC)) CHECK_LIBS="$(SLOW_LIBS)" \
+	  RC_SETUP=$(RC_SCRIPT) OUT_TSV=$(WORST_PATHS_DIR)/$(notdir $(WORST_PATHS_DB:.odb=.tsv)) PATH_COUNT=500)
+	$(PYTHON) scripts/path_classes.py $(WORST_PATHS_DIR)/$(notdir $(WORST_PATHS_DB:.odb=.tsv))
+
 # HOLD ACCOUNT
 # Every hold cell of the final layout by the stage that inserted it, the mode
 # whose check needs it, the class of its path and the clock skew there,
 # timed at FF with the last whole sign-off run's parasitics, a mode in a
 # session. The layout before the ECO is timed too, with the ECO's own
 # parasitics, to show what the ECO found.
-ACCOUNT_DIR := $(BUILD)/checks/hold_account
+ACCOUNT_DIR := $(CHECKS_DIR)/hold_account
 
 $(ACCOUNT_DIR)/8_eco/%.log: $(ECO_DB) scripts/hold_accounting.tcl
 	$(call layout,scripts/hold_accounting.tcl,$@,IN_DB=$(ECO_DB) ACCOUNT_SPEF=$(SIGNOFF_DIR)/parasitics/FF.spef \
@@ -232,10 +264,11 @@ cell-count: $(ECO_DB)
 # The final layout's leakage at the typical and slow corners, one corner a
 # session.
 LEAKAGE_CORNERS := TT SS
-LEAKAGE_DIR     := $(BUILD)/checks/leakage
+LEAKAGE_DIR     := $(CHECKS_DIR)/leakage
+LEAKAGE_DB      ?= $(ECO_DB)
 
-$(LEAKAGE_DIR)/%.log: $(ECO_DB) scripts/leakage.tcl
-	$(call layout,scripts/leakage.tcl,$@,IN_DB=$(ECO_DB) CHECK_CORNER=$* CHECK_LIBS="$(call corner_libs,$*)" \
+$(LEAKAGE_DIR)/%.log: $(LEAKAGE_DB) scripts/leakage.tcl
+	$(call layout,scripts/leakage.tcl,$@,IN_DB=$(LEAKAGE_DB) CHECK_CORNER=$* CHECK_LIBS="$(call corner_libs,$*)" \
 	  CHECK_SDC=$(FUNC_SDC) RC_SETUP=$(RC_SCRIPT))
 
 leakage: $(LEAKAGE_CORNERS:%=$(LEAKAGE_DIR)/%.log)
@@ -389,3 +422,6 @@ include signoff/checks.mk
 
 # FUNCTIONAL ECO ON THE RELEASE 1.2 LAYOUT
 include eco/eco.mk
+
+# SPEED GRADE AT 1 GHZ
+include grade_1g/grade.mk

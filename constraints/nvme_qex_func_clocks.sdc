@@ -1,5 +1,9 @@
 # CORE CLOCK
-create_clock -name core_clk -period 1142.857 [get_ports clk]
+# 875 MHz unless a speed grade's clock file has set core_period (ps) first.
+if {![info exists core_period]} {
+  set core_period 1142.857
+}
+create_clock -name core_clk -period $core_period [get_ports clk]
 
 # CONTROL CLOCK
 # ctl_clk is the output of the divider's clock gate. Its enable toggles every

@@ -47,5 +47,10 @@ set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 # Both resets are asynchronous at their pins and reach only the reset
 # synchronizers. Their assertion is bounded to one functional core cycle so
 # that every synchronizer sees it within a cycle; hold has no meaning there.
-set_max_delay -ignore_clock_latency 1142 -from [get_ports {core_rst_n ctl_rst_n}]
+# A speed grade's clock file sets the bound to its own cycle
+# (reset_assert_budget, ps).
+if {![info exists reset_assert_budget]} {
+  set reset_assert_budget 1142
+}
+set_max_delay -ignore_clock_latency $reset_assert_budget -from [get_ports {core_rst_n ctl_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ctl_rst_n}]

@@ -159,12 +159,15 @@ ECO_LEVEL_VARIABLES = ECO_LEVEL=1 SIGNOFF_TOML=$(ECO_TOML) FINAL_STAGE=eco1 FINA
 signoff-eco1:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO_LEVEL_VARIABLES) signoff-level
 
+# make signoff signs off all three layouts: release 1.2, its ECO (release
+# 1.3) and the 1 GHz grade (grade_1g/grade.mk), one after the other.
 signoff:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-level; echo $$? > $(BUILD)/signoff-release.status
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO_LEVEL_VARIABLES) signoff-level; \
 	  echo $$? > $(BUILD)/signoff-eco1.status
-	@echo "release 1.2 layout exit $$(cat $(BUILD)/signoff-release.status), ECO layout exit $$(cat $(BUILD)/signoff-eco1.status)"
-	@test "$$(cat $(BUILD)/signoff-release.status)$$(cat $(BUILD)/signoff-eco1.status)" = 00
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-1g; echo $$? > $(BUILD)/signoff-1g.status
+	@echo "release 1.2 layout exit $$(cat $(BUILD)/signoff-release.status), ECO layout exit $$(cat $(BUILD)/signoff-eco1.status), 1 GHz grade exit $$(cat $(BUILD)/signoff-1g.status)"
+	@test "$$(cat $(BUILD)/signoff-release.status)$$(cat $(BUILD)/signoff-eco1.status)$$(cat $(BUILD)/signoff-1g.status)" = 000
 
 # HAND-OFF OF THE ECO LAYOUT
 # Its views, their checks, and its abstract's pins against the release's.
@@ -180,7 +183,7 @@ handoff-check-eco1: $(HANDOFF_DIR)/$(DESIGN).lef
 	  --against $(HANDOFF_DIR)/$(DESIGN).lef --macro $(DESIGN),$(ECO_HANDOFF_DIR)/check/lef-pins.log)
 	@test "$$(cat $(ECO_HANDOFF_DIR)/check.status)" = 0
 
-ifndef ECO_LEVEL
+ifeq ($(ECO_LEVEL)$(GRADE_LEVEL),)
 handoff: handoff-eco1
 handoff-check: handoff-check-eco1
 endif

@@ -141,3 +141,16 @@ set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}   ;# every threshold
 set eco_parasitics [setting_from_env ECO_PARASITICS build/signoff/eco-input/parasitics]
 set eco_setup_margin 0                ;# ps
 set eco_hold_margin 7                 ;# ps, for at least 6 at sign-off
+
+# SPEED GRADE
+# The settings above are those of the 875 MHz grade. A grade that differs
+# sets its own here, by the name that SPEED_GRADE gives.
+set speed_grade [setting_from_env SPEED_GRADE 875]
+switch -- $speed_grade {
+  875 {}
+  1g {
+  }
+  default {
+    error "unknown speed grade $speed_grade"
+  }
+}

@@ -10,7 +10,6 @@ FINAL_DB    ?= $(ECO_DB)
 FINAL_DEF    = $(FINAL_DB:.odb=.def)
 FINAL_GDS    = $(FINAL_DB:.odb=.gds)
 
-CHECKS_DIR   := $(BUILD)/checks
 HANDOFF_DIR  := $(BUILD)/handoff
 BAD_INPUTS   := tests/cases/bad_inputs
 LAYOUT_LEFS   = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
@@ -18,7 +17,7 @@ KLAYOUT_DIR  := $(PLATFORM)/KLayout
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 corner_libs = $(if $(filter SS,$(1)),$(SLOW_LIBS),$(if $(filter TT,$(1)),$(TYPICAL_LIBS),$(FAST_LIBS)))
-mode_sdc    = constraints/$(DESIGN)_$(1).sdc
+mode_sdc    = $(SDC_PREFIX)_$(1).sdc
 
 # $(call show_run,COMMAND,LOG) keeps the output of COMMAND in LOG, shows it
 # without the tools' chatter and passes on the exit status.

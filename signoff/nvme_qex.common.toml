@@ -1,12 +1,3 @@
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/nvme_qex_func.sdc"]
-
-[[mode]]
-name = "scan_shift"
-sdc = ["constraints/nvme_qex_scan_shift.sdc"]
-
 # SCAN PORT BUDGETS
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]

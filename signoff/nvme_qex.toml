@@ -9,3 +9,12 @@ synth = "build/synth/nvme_qex.v"
 def = "build/pnr/$layout.def"
 gds = "build/pnr/$layout.gds"
 
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/nvme_qex_func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/nvme_qex_scan_shift.sdc"]
+

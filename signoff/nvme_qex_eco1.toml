@@ -9,6 +9,15 @@ synth = "build/eco/synth/nvme_qex.v"
 def = "build/eco/pnr/$layout.def"
 gds = "build/eco/pnr/$layout.gds"
 
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/nvme_qex_func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/nvme_qex_scan_shift.sdc"]
+
 # FROZEN RELEASE 1.2
 # The start is release 1.2's signed-off layout (run 12). Fill is taken out
 # around the new cells and put back, and is not part of the comparison.

@@ -1,0 +1,5 @@
+# Constraints of the 1 GHz speed grade for the layout: the grade's
+# clock file, then those of the 875 MHz grade, which read the period and
+# the reset bound from it.
+source constraints/nvme_qex_1g_clocks.sdc
+source constraints/nvme_qex_layout.sdc

@@ -224,3 +224,110 @@ which lie above M9 and connect only to it. Left in, V9 would be a cut layer
 directly above M7 with no via, which the router's checker refuses. Nothing
 else is changed. Routing,
 clock and grid stay on M1 to M7, and the GDS holds nothing above M7.
+
+Speed grade at 1 GHz
+--------------------
+
+Release 1.4 adds a second grade of the block, ``nvme_qex_1g``, with the
+function of release 1.3 (the RTL with the ECO's patches), laid out again from
+synthesis at a 1 GHz core clock. Ports, pins and pin order, the outline, the
+macro plan, the modes, the clocks' names, the 16 chains and every bar of the
+875 MHz grade stay. The external delays keep their absolute times, so every
+budget inside the block shrinks by the 142.9 ps that the period loses, or by
+twice that on the control clock.
+
+==============================  ==============  ==============  ===========
+item                            875 MHz         1 GHz           change
+==============================  ==============  ==============  ===========
+``core_clk`` period             1,142.9 ps      1,000 ps        -142.9 ps
+``ctl_clk`` period              2,285.7 ps      2,000 ps        -285.7 ps
+``ctl_clk`` high phase          571.4 ps        500 ps          -71.4 ps
+streaming input, first stage    647.9 ps        505 ps          -22%
+streaming output, last stage    707.9 ps        565 ps          -20%
+AXI4-Lite and ``irq``, each     1,110.7 ps      825 ps          -26%
+way
+reset assertion bound           1,142 ps        1,000 ps        one cycle
+insertion limit, ``core_clk``   350 ps (31%)    350 ps (35%)    same
+insertion limit, ``ctl_clk``    420 ps (18%)    420 ps (21%)    same
+==============================  ==============  ==============  ===========
+
+Port budgets. A streaming input keeps the period less its 460 ps outside
+and 35 ps of setup uncertainty: 1,000 - 460 - 35 = 505 ps from the pin to the
+first register's D pin, setup time included, with the path's cells and wires
+5% late. A streaming output keeps 1,000 - 400 - 35 = 565 ps from the clock's
+arrival at its register, through clock-to-output and the port buffer, to the
+pin. The control ports run on ``ctl_clk``: 2,000 - 1,140 - 35 = 825 ps each
+way. The port delays are referenced to the mean clock arrival at the
+registers (the tree's insertion delay is taken out), so what remains against
+a port is the path itself and the distance of its register from the mean
+arrival, which the port skew figure gives (15.1 ps in release 1.2). Port
+hold does not scale: an input's minimum delay is 0 at the mean arrival, so a
+port register that is clocked late by the skew needs that much path delay
+more than its hold time and 10 ps of uncertainty, at either grade.
+
+Control clock. ``ctl_clk`` is the divider's clock-gate output: it rises with
+every second core edge and falls with the next, so its high phase is one
+half core period, 500 ps. No register uses the falling edge of either
+clock, so the high phase bounds only the clock pulse at the control
+registers (minimum pulse width, a few tens of picoseconds at SS) and the
+gate itself, whose enable toggles every core cycle and is timed against the
+core edge a full 1,000 ps after its launch. Core-to-control and
+control-to-core paths remain single-cycle paths of the core clock, 1,000 ps.
+
+Insertion delay. Release 1.2's tree reaches the core registers in 288.2 ps
+and the control registers in 275.1 ps at SS. The same tree at 1 GHz stands
+at 29% of the period, inside the 350 ps limit (35%). Insertion delay takes
+no slack from register-to-register paths, whose launch and capture share
+the tree, but skew does, and the port delays follow the mean arrival, so a
+longer tree moves no port budget. The tree is therefore built as at 875
+MHz, with its skew bounded at 30 ps.
+
+Nearest paths. At 875 MHz the worst setup slack at SS is +145.3 ps, less
+than the 142.9 ps that the period loses, so a netlist and layout kept as
+they are would meet 1 GHz by about 2 ps. The grade is synthesized and laid
+out again at 1,000 ps, and the classes to watch first are:
+
+* the PRP adder, from ``u_cmdgen.queue_cid`` to ``main_prp1``: a
+  command's data address is the data base register plus its command ID
+  times 8 KiB, a 64-bit add whose carry runs from bit 13 to bit 63, from the
+  head of the table-write queue through the skid multiplexer into the SQ
+  output register;
+* the tracker's single-cycle check and allocation at 32 entries: the
+  candidate is compared with 32 entries and 12 held slots (a 13-bit compare,
+  about six levels), the results are reduced (a 44-input OR, about four
+  levels), and the oldest ready slot and the lowest free entry are chosen and
+  written, about 20 levels in one cycle of 1,000 ps less 35 ps of
+  uncertainty and the 5% derate, 919 ps;
+* the shadow crossbar's fan-out to eight banks: an address or data bit
+  drives the same pin of eight SRAMs in two columns, over up to 100 um of
+  wire, against the SRAM's setup with its doubled derate (10%).
+
+Each of these keeps its RTL: where 1 GHz cannot be met with the RTL as it
+is, that is a finding of the run records, not an RTL change.
+
+Power. Sign-off's power on the workload run of release 1.3 is 48.45 mW at TT
+(run 14): 13.5 mW for the nine SRAMs at 1.5 mW each, 33.7 mW of switching and
+internal power of the cells and 1.23 mW of leakage. The workload is the same
+number of cycles at either grade, so the cells' dynamic power rises with the
+clock, to 33.7 x 1.143 = 38.5 mW, while the SRAMs stay at 13.5 mW. Setup
+repair at the shorter period swaps more cells to SLVT, so leakage is taken
+as 1.3 to 1.5 mW. The estimate is 53.3 to 53.5 mW, 10% above the 875 MHz
+grade.
+
+Static IR drop. Release 1.3 drops 2.58% on VDD and 2.75% on VSS (run 14),
+both worst at a shadow bank's supply pins on the east edge. The grid is
+resistive and linear, so the drop at any point is the sum of each current's
+share: scaled by the whole block's power the drop would reach 2.75 x 1.10 =
+3.03% on VSS, and with the SRAMs' fixed share left out it lies below that.
+The worst point is an SRAM pin, whose own current does not rise, so the
+drop is expected between 2.75% and 3.03%, which may break the 3% limit. The
+first layout at 1 GHz is therefore measured before the grid is changed. The
+grid can add, within 20% of the tracks on M6 and on M7, from 18.9% and
+17.8% now (release 1.2's final layout): 1.1 points of M6 (6% more M6 metal)
+and 2.2 points of M7 (12% more M7 metal). M5 has no limit of its own, and
+its straps over the SRAMs join their M4 supply pins, where the drop is worst.
+
+Hold. Hold does not scale with the clock: the fast corner's paths, skew and
+10 ps uncertainty are those of the 875 MHz grade, and the same margins
+apply (6 ps in layout, 7 ps in the sign-off ECO, at least 5 ps at sign-off
+at FF in both modes).

@@ -17,7 +17,10 @@ foreach {corner spef_corner} {slow SS fast FF} {
 }
 read_layout_constraints $::env(CHECK_SDC)
 
-# HOLD AT THE FAST CORNER, ONE LINE AN ENDPOINT
-report_checks -path_delay min -corner fast -group_path_count $::env(CORRELATION_ENDPOINTS) \
+# HOLD AT THE FAST CORNER, OR SETUP AT THE SLOW ONE, ONE LINE AN ENDPOINT
+set check [setting_from_env CORRELATION_CHECK hold]
+set path_delay [dict get {hold min setup max} $check]
+set corner [dict get {hold fast setup slow} $check]
+report_checks -path_delay $path_delay -corner $corner -group_path_count $::env(CORRELATION_ENDPOINTS) \
   -endpoint_path_count 1 -format end -digits 4 > $::env(OUT_FILE)
 report_corner_slack correlation

@@ -10,8 +10,11 @@ release 1.0 hand-off and the hold account of release 1.1, and are kept here
 with the same columns. Cases 22 to 35 come from the review of the ECO of
 release 1.3 (the CHECK register), by a reviewer who saw only the changed
 sections of the interface specification and the ECO method, before the RTL
-patch was written. The last column names the bench run, model check
-or flow run in this repository that covers the case.
+patch was written. Cases 36 to 49 come from the review of the plan's
+section on the 1 GHz speed grade, by a reviewer who saw only the
+requirements and that section, before the grade was laid out. The last
+column names the bench run, model check or flow run in this repository
+that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -388,3 +391,118 @@ or flow run in this repository that covers the case.
      - bench ``check_regs`` (all 16 strobe patterns, 0x054 to 0x058),
        ``check_reset`` (first control cycle after the reset, core reset
        alone), ``check_write``
+   * - 36
+     - The IR estimate scaled the drop by the whole block's power
+       (x1.10), but the cells' current rises by about 1.145 while the
+       SRAMs' fixed 1.5 mW does not, so the bound is 2.75 x 1.145 =
+       3.15%, not 3.03%, and a cell-only region at 2.62% today could
+       become the worst point.
+     - high
+     - The plan gives 2.75 to 3.15%. The grade's first layout is measured
+       before the grid is changed, and the grid is strengthened only
+       where sign-off's drop is over the limit.
+     - sign-off ``ir`` on the grade's layout (run 17)
+   * - 37
+     - The M6 and M7 headroom under the 20% track limit (+6% and +12%
+       metal) may recover less than the 4.8% of drop that 3.15% needs,
+       since the drop at an SRAM pin runs mostly through M4 and M5.
+     - medium
+     - The plan names M5 over the SRAMs, which has no limit of its own,
+       as the lever, and the grid is changed only on a measured drop.
+     - sign-off ``ir``; ``check-track-share`` (run 17)
+   * - 38
+     - The plan did not say at which corner the IR figure is judged, and
+       the SRAM's fixed power draws 11% more current at 0.63 V.
+     - low
+     - Sign-off judges static IR at its default corner (TT, 0.7 V) at
+       both grades, since the limits set no corner. The plan says so, and
+       no IR figure at SS is claimed.
+     - plan (Speed grade at 1 GHz); README, open items
+   * - 39
+     - A combinational path from a streaming input to a streaming output
+       would keep 1,000 - 460 - 400 - 35 = 105 ps, less than an input
+       buffer and a port buffer take at SS, and one from AXI4-Lite to
+       AXI4-Lite -315 ps.
+     - high
+     - Every port is registered inside the block (microarchitecture
+       notes), so no such path exists. The plan states the two budgets.
+     - sign-off ``constrained`` and ``slack`` (no unconstrained or
+       failing port path, run 17)
+   * - 40
+     - Insertion delay does take slack from a clock gate's enable, whose
+       check is at the gate's clock pin upstream of the leaves, and OCV
+       on the tree's split costs about 25 ps, so the tracker keeps about
+       867 ps, not 919 ps.
+     - medium
+     - The plan's insertion paragraph is corrected, and clock-gate
+       enables are a class to watch. Sign-off times every gate's enable.
+     - ``make grade-worst-paths`` (classes that end at a clock gate, run
+       16); sign-off ``slack`` (run 17)
+   * - 41
+     - The SLVT limit of 35% was not addressed, although setup repair at
+       the shorter period swaps more cells to SLVT.
+     - medium
+     - The plan gives the share at each grade.
+     - ``check-slvt`` on the grade's layout (run 17)
+   * - 42
+     - The outline is frozen while the grade is synthesized again, so its
+       starting utilization may move away from 52%.
+     - medium
+     - The grade's placed design is held to 52% by the floorplan check,
+       like the 875 MHz grade's.
+     - ``check-floorplan`` and CI's floorplan check on the grade (runs 16
+       and 17)
+   * - 43
+     - Hold was claimed to be as at 875 MHz, but the grade is laid out
+       again with more SLVT (faster clock-to-output at FF), and every
+       SRAM input needs about 50 ps of hold.
+     - medium
+     - Hold is closed again on the grade's layout with the same margins
+       (6 ps in layout, 7 ps in the sign-off ECO, 5 ps at sign-off), and
+       its hold cells are counted.
+     - goals ``hold_slack_func_FF_ns`` and
+       ``hold_slack_scan_shift_FF_ns`` of the grade's configuration;
+       ``make grade-cell-count`` (run 17)
+   * - 44
+     - The plan said that +145.3 ps was less than the 142.9 ps that the
+       period loses (it is 2.4 ps more), and the argument covered the
+       core clock only, while control-clock paths lose 285.7 ps.
+     - low
+     - Reworded, with the control clock's paths named.
+     - plan (Speed grade at 1 GHz)
+   * - 45
+     - The SRAM's view is typical-only (clock-to-output 218 ps, 240 ps
+       with the 10% derate), so SRAM paths rest on an estimate, and the
+       read side of the banks was not among the watched classes.
+     - medium
+     - SRAM read paths are a class to watch, and the figures through the
+       SRAMs are marked as estimates.
+     - ``worst-paths`` (runs 16 and 17); README, open items
+   * - 46
+     - A generated clock declared with -divide_by 2 would time the
+       control clock's pulse as 1,000 ps high rather than 500 ps.
+     - low
+     - The SDC declares ctl_clk by its edges {1 2 5}, which gives 500 ps
+       high at 1 GHz.
+     - sign-off ``clocks`` and ``sdc`` (run 17)
+   * - 47
+     - The power estimate is a floor, since resynthesis at 1,000 ps also
+       upsizes, and most of the 1.23 mW of leakage may not be the cells'.
+     - low
+     - The plan gives at least 53.3 mW. ``make leakage`` gives the cells'
+       leakage alone (the SRAM view states none).
+     - sign-off ``power`` (run 17); ``make grade-leakage``
+   * - 48
+     - The nearest streaming port paths are the ready fan-out
+       (``sq_ready`` to about 500 enables) and ready outputs computed
+       from FIFO state, with margins of 35 to 150 ps by estimate, not
+       first-stage paths.
+     - medium
+     - Port classes are read at each stage.
+     - ``worst-paths`` port classes; sign-off ``slack`` (run 17)
+   * - 49
+     - The reset bound should read one core cycle, and ``ctl_phase`` was
+       missing from the table of budgets.
+     - low
+     - Corrected.
+     - plan (Speed grade at 1 GHz)

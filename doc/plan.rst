@@ -242,8 +242,10 @@ item                            875 MHz         1 GHz           change
 ``core_clk`` period             1,142.9 ps      1,000 ps        -142.9 ps
 ``ctl_clk`` period              2,285.7 ps      2,000 ps        -285.7 ps
 ``ctl_clk`` high phase          571.4 ps        500 ps          -71.4 ps
-streaming input, first stage    647.9 ps        505 ps          -22%
-streaming output, last stage    707.9 ps        565 ps          -20%
+streaming input and             647.9 ps        505 ps          -22%
+``ctl_phase`` in, first stage
+streaming output and            707.9 ps        565 ps          -20%
+``ctl_phase`` out, last stage
 AXI4-Lite and ``irq``, each     1,110.7 ps      825 ps          -26%
 way
 reset assertion bound           1,142 ps        1,000 ps        one cycle
@@ -258,34 +260,48 @@ first register's D pin, setup time included, with the path's cells and wires
 arrival at its register, through clock-to-output and the port buffer, to the
 pin. The control ports run on ``ctl_clk``: 2,000 - 1,140 - 35 = 825 ps each
 way. The port delays are referenced to the mean clock arrival at the
-registers (the tree's insertion delay is taken out), so what remains against
-a port is the path itself and the distance of its register from the mean
-arrival, which the port skew figure gives (15.1 ps in release 1.2). Port
-hold does not scale: an input's minimum delay is 0 at the mean arrival, so a
-port register that is clocked late by the skew needs that much path delay
-more than its hold time and 10 ps of uncertainty, at either grade.
+registers, so the tree's insertion delay is taken out, and what remains
+against a port is the path itself and the distance of its register from the
+mean arrival (the port skew, 15.1 ps in release 1.2). A path from a
+streaming input to a streaming output would keep only 1,000 - 460 - 400 - 35
+= 105 ps, less than an input buffer and a port buffer take at SS, and one
+from AXI4-Lite to AXI4-Lite -315 ps. Every port is registered inside the
+block, so neither exists, and every ``s_axil_`` and ``irq`` register is
+clocked by ``ctl_clk``. The tightest port paths are not first stages: the
+SQ ready fans out to the enables of about 500 SQ output flops, and some
+ready outputs are computed from FIFO state, with 35 to 150 ps left by
+estimate. Port hold does not scale: an input's minimum delay is 0 at the
+mean arrival, so a port register that is clocked late by the skew needs
+that much path delay more than its hold time and 10 ps of uncertainty, at
+either grade.
 
-Control clock. ``ctl_clk`` is the divider's clock-gate output: it rises with
-every second core edge and falls with the next, so its high phase is one
-half core period, 500 ps. No register uses the falling edge of either
-clock, so the high phase bounds only the clock pulse at the control
-registers (minimum pulse width, a few tens of picoseconds at SS) and the
-gate itself, whose enable toggles every core cycle and is timed against the
-core edge a full 1,000 ps after its launch. Core-to-control and
+Control clock. ``ctl_clk`` is the divider's clock-gate output, declared by
+its edges (1, 2 and 5 of the core clock): it rises with every second core
+edge and falls with the core clock's next falling edge, so its high phase is
+one half core period, 500 ps. No flop uses the falling edge of either clock.
+The latches inside the clock gates pass their enable while the clock is low,
+and the enable of the divider's gate toggles every core cycle and is timed
+against the core edge a full 1,000 ps after its launch. The high phase
+therefore bounds only the clock pulse at the control registers, whose
+minimum pulse width at SS is about 58 ps. Core-to-control and
 control-to-core paths remain single-cycle paths of the core clock, 1,000 ps.
 
 Insertion delay. Release 1.2's tree reaches the core registers in 288.2 ps
 and the control registers in 275.1 ps at SS. The same tree at 1 GHz stands
-at 29% of the period, inside the 350 ps limit (35%). Insertion delay takes
-no slack from register-to-register paths, whose launch and capture share
-the tree, but skew does, and the port delays follow the mean arrival, so a
-longer tree moves no port budget. The tree is therefore built as at 875
-MHz, with its skew bounded at 30 ps.
+at 29% of the period, inside the 350 ps limit (35%). A register-to-register
+path loses to the tree only its skew and the 5% OCV on the branches that
+launch and capture do not share, about 25 ps where they split near the
+root. A clock gate's enable loses more, because the gate's clock pin lies
+upstream of the leaves that its flops hang on (100 to 200 ps earlier), so
+paths that end at a clock gate are a class of their own. The port delays
+follow the mean arrival, so a longer tree moves no port budget. The tree is
+built as at 875 MHz, with its skew bounded at 30 ps.
 
-Nearest paths. At 875 MHz the worst setup slack at SS is +145.3 ps, less
-than the 142.9 ps that the period loses, so a netlist and layout kept as
-they are would meet 1 GHz by about 2 ps. The grade is synthesized and laid
-out again at 1,000 ps, and the classes to watch first are:
+Nearest paths. At 875 MHz the worst setup slack at SS is +145.3 ps, 2.4 ps
+more than the 142.9 ps that the core period loses, so the netlist and layout
+of 875 MHz would just meet 1 GHz on their core-clock paths. Paths of the
+control clock lose 285.7 ps. The grade is synthesized and laid out again at
+1,000 ps, and the classes to watch first are:
 
 * the PRP adder, from ``u_cmdgen.queue_cid`` to ``main_prp1``: a
   command's data address is the data base register plus its command ID
@@ -297,37 +313,52 @@ out again at 1,000 ps, and the classes to watch first are:
   about six levels), the results are reduced (a 44-input OR, about four
   levels), and the oldest ready slot and the lowest free entry are chosen and
   written, about 20 levels in one cycle of 1,000 ps less 35 ps of
-  uncertainty and the 5% derate, 919 ps;
+  uncertainty, the tree's OCV and the 5% derate, about 867 ps;
 * the shadow crossbar's fan-out to eight banks: an address or data bit
   drives the same pin of eight SRAMs in two columns, over up to 100 um of
-  wire, against the SRAM's setup with its doubled derate (10%).
+  wire, against the SRAM's setup with its doubled derate (10%);
+* the SRAMs' read side: a bank's data leave 240 ps into the cycle (the
+  view's 218 ps with the 10% derate) and run through the bank multiplexer
+  to the checker and the shadow update;
+* clock-gate enables, as above.
 
-Each of these keeps its RTL: where 1 GHz cannot be met with the RTL as it
-is, that is a finding of the run records, not an RTL change.
+The SRAM has a typical view only, so every figure through it is an
+estimate. Each of these classes keeps its RTL: where 1 GHz cannot be met
+with the RTL as it is, that is a finding of the run records, not an RTL
+change.
+
+Cells, utilization and SLVT. The outline is frozen, and the grade's
+netlist is synthesized again, so its starting utilization is held to 52%
+by the floorplan check as at 875 MHz. Setup repair at the shorter period
+swaps more cells to faster flavours, with LVT first. Release 1.2 ends at
+1.9% SLVT, and the limit of 35% leaves room for any repair that the grade
+needs.
 
 Power. Sign-off's power on the workload run of release 1.3 is 48.45 mW at TT
 (run 14): 13.5 mW for the nine SRAMs at 1.5 mW each, 33.7 mW of switching and
-internal power of the cells and 1.23 mW of leakage. The workload is the same
-number of cycles at either grade, so the cells' dynamic power rises with the
-clock, to 33.7 x 1.143 = 38.5 mW, while the SRAMs stay at 13.5 mW. Setup
-repair at the shorter period swaps more cells to SLVT, so leakage is taken
-as 1.3 to 1.5 mW. The estimate is 53.3 to 53.5 mW, 10% above the 875 MHz
-grade.
+internal power of the cells and 1.23 mW of the cells' leakage. The workload
+is the same number of cycles at either grade, so the cells' dynamic power
+rises with the clock, to 33.7 x 1.143 = 38.5 mW, while the SRAMs stay at
+13.5 mW. Resynthesis at the shorter period upsizes cells and takes more
+SLVT, so the estimate, 53.3 mW, is a floor.
 
-Static IR drop. Release 1.3 drops 2.58% on VDD and 2.75% on VSS (run 14),
-both worst at a shadow bank's supply pins on the east edge. The grid is
+Static IR drop. Sign-off judges the drop at its default corner, TT at
+0.7 V, at both grades. Release 1.3 drops 2.58% on VDD and 2.75% on VSS (run
+14), both worst at a shadow bank's supply pins on the east edge. The grid is
 resistive and linear, so the drop at any point is the sum of each current's
-share: scaled by the whole block's power the drop would reach 2.75 x 1.10 =
-3.03% on VSS, and with the SRAMs' fixed share left out it lies below that.
-The worst point is an SRAM pin, whose own current does not rise, so the
-drop is expected between 2.75% and 3.03%, which may break the 3% limit. The
-first layout at 1 GHz is therefore measured before the grid is changed. The
-grid can add, within 20% of the tracks on M6 and on M7, from 18.9% and
-17.8% now (release 1.2's final layout): 1.1 points of M6 (6% more M6 metal)
-and 2.2 points of M7 (12% more M7 metal). M5 has no limit of its own, and
-its straps over the SRAMs join their M4 supply pins, where the drop is worst.
+share. The cells' current rises by about 1.145 and the SRAMs' stays, so the
+drop at 1 GHz lies between 2.75% (all of it from the SRAMs) and 2.75 x 1.145
+= 3.15% (all of it from the cells), and a point in the logic now at 2.62%
+or more could become the worst. The limit of 3% may therefore break. The
+first layout at 1 GHz is measured before the grid is changed. Within 20% of
+the tracks, the grid can add 1.1 points of M6 (6% more M6 metal) and 2.2
+points of M7 (12% more), from 18.9% and 17.8% in release 1.2's final layout.
+That alone cuts the drop by less than the 4.8% that 3.15% would need,
+because the drop at an SRAM's pins runs mostly through M4 and M5. M5 has no
+limit of its own, and its straps over the SRAMs join their M4 supply pins.
 
-Hold. Hold does not scale with the clock: the fast corner's paths, skew and
-10 ps uncertainty are those of the 875 MHz grade, and the same margins
-apply (6 ps in layout, 7 ps in the sign-off ECO, at least 5 ps at sign-off
-at FF in both modes).
+Hold. Hold does not scale with the clock, but the grade is laid out again,
+with more fast cells whose clock-to-output at FF is shorter, and every SRAM
+input needs about 50 ps of hold. Hold is closed again with the margins of
+the 875 MHz grade (6 ps in layout, 7 ps in the sign-off ECO, at least 5 ps
+at sign-off at FF in both modes), and its hold cells are counted.

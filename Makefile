@@ -341,16 +341,19 @@ floorplan-check: $(PLACE_DB)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --netlist $(SYNTH_NETLIST)
 
 # CI branches
-# The sign-off checks and the flow run side by side on the 15 cores. The
-# sign-off command builds the bench three times (bench, coverage and mutants)
-# on 4 cores each, and with 12 cores the three builds run at once instead of
-# two and then one. The flow branch takes the other 3. The ECO's checks on
-# its patched copy follow the release's in the sign-off branch.
+# The sign-off checks of the two functions (release 1.2's RTL, and release
+# 1.3's patched copy, which the 1 GHz grade shares) and the flow run side by
+# side on the 15 cores. The sign-off command builds the bench two or three
+# times (bench, coverage, mutants) on 4 cores each, so each sign-off branch
+# gets 6 threads. The flow branch takes the other 3: the release's flow
+# through placement and its checks, then the 1 GHz grade's.
 CI_DIR             := $(BUILD)/ci
-CI_SIGNOFF_THREADS := 12
+CI_SIGNOFF_THREADS := 6
 CI_FLOW_THREADS    := 3
-CI_SIGNOFF_STEPS   := ci-signoff ci-eco1
-CI_FLOW_STEPS      := bench-random-starts ci-flow floorplan-check equivalence early
+CI_SIGNOFF_STEPS   := ci-signoff
+CI_ECO_STEPS       := ci-eco1
+CI_FLOW_STEPS      := bench-random-starts ci-flow floorplan-check equivalence early ci-1g
+CI_STEPS           := $(CI_SIGNOFF_STEPS) $(CI_ECO_STEPS) $(CI_FLOW_STEPS)
 
 # Each step is a make of its own, with its output in build/ci/STEP.log. The
 # thread count goes on that make's command line, so the default of 8 stays
@@ -373,27 +376,32 @@ done; \
 exit $$failed
 endef
 
-# The logs are shown once both branches have ended, since make's output
+# The logs are shown once every branch has ended, since make's output
 # would interleave.
+# Two branches read the ECO's patched copy, so it is made once before they
+# start.
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory eco-src > $(CI_DIR)/eco-src.log 2>&1 || { cat $(CI_DIR)/eco-src.log; exit 1; }
 	@start=$$(date +%s); \
 	( $(call ci_branch,$(CI_SIGNOFF_THREADS),$(CI_SIGNOFF_STEPS)) ) & signoff_branch=$$!; \
+	( $(call ci_branch,$(CI_SIGNOFF_THREADS),$(CI_ECO_STEPS)) ) & eco_branch=$$!; \
 	( $(call ci_branch,$(CI_FLOW_THREADS),$(CI_FLOW_STEPS)) ) & flow_branch=$$!; \
 	wait $$signoff_branch; signoff_status=$$?; \
+	wait $$eco_branch; eco_status=$$?; \
 	wait $$flow_branch; flow_status=$$?; \
-	for step in $(CI_SIGNOFF_STEPS) $(CI_FLOW_STEPS); do \
+	for step in $(CI_STEPS); do \
 	  if [ -f $(CI_DIR)/$$step.log ]; then \
 	    echo "=== $$step, $(CI_DIR)/$$step.log"; \
 	    cat $(CI_DIR)/$$step.log; \
 	  fi; \
 	done; \
 	echo "=== CI steps"; \
-	for step in $(CI_SIGNOFF_STEPS) $(CI_FLOW_STEPS); do \
+	for step in $(CI_STEPS); do \
 	  printf '%-20s %-8s %5s s\n' $$step $$(cat $(CI_DIR)/$$step.result 2>/dev/null || echo "NO-RESULT 0"); \
 	done; \
 	printf '%-20s %-8s %5s s\n' all "" $$(( $$(date +%s) - start )); \
-	[ $$signoff_status -eq 0 ] && [ $$flow_status -eq 0 ]
+	[ $$signoff_status -eq 0 ] && [ $$eco_status -eq 0 ] && [ $$flow_status -eq 0 ]
 
 
 # BUMP SOURCES

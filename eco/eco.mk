@@ -28,7 +28,7 @@ ECO_FINAL_DB   := $(ECO_PNR)/7_final.odb
 export ECO_PNR_DIR := $(ECO_PNR)
 export ECO_PATCH_DATA ECO_START_DB
 
-.PHONY: eco-src eco-synth eco-cones eco-start eco1 eco1-touched eco1-image signoff-eco1 handoff-eco1 handoff-check-eco1 ci-eco1
+.PHONY: eco-src eco-synth eco-cones eco-start eco1 eco1-touched eco1-image signoff-eco1 leakage-eco1 handoff-eco1 handoff-check-eco1 ci-eco1
 
 # PATCHED COPY
 eco-src: $(ECO_SRC)/applied
@@ -168,6 +168,10 @@ signoff:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-1g; echo $$? > $(BUILD)/signoff-1g.status
 	@echo "release 1.2 layout exit $$(cat $(BUILD)/signoff-release.status), ECO layout exit $$(cat $(BUILD)/signoff-eco1.status), 1 GHz grade exit $$(cat $(BUILD)/signoff-1g.status)"
 	@test "$$(cat $(BUILD)/signoff-release.status)$$(cat $(BUILD)/signoff-eco1.status)$$(cat $(BUILD)/signoff-1g.status)" = 000
+
+# LEAKAGE OF THE ECO LAYOUT
+leakage-eco1:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO_LEVEL_VARIABLES) LEAKAGE_DB=$(ECO_FINAL_DB) leakage
 
 # HAND-OFF OF THE ECO LAYOUT
 # Its views, their checks, and its abstract's pins against the release's.

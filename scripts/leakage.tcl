@@ -8,7 +8,7 @@ set cells 0.0
 set macros 0.0
 foreach inst [get_cells *] {
   set leakage [lindex [sta::instance_power $inst [sta::cmd_scene]] 2]
-  if {[get_property $inst is_macro]} {
+  if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
     set macros [expr {$macros + $leakage}]
   } else {
     set cells [expr {$cells + $leakage}]

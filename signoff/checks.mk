@@ -4,8 +4,11 @@ include tools/checks.mk
 # The stage that sign-off's [files] name. The ECO stage reads a sign-off
 # run's parasitics, so it joins only once the configuration points at it.
 FINAL_STAGE ?= eco
-# --record renews runs/signoff.csv; CI never passes it.
+# --record renews runs/signoff.csv; CI never passes it. The sign-off
+# command's job count is in no layout stamp, so a run with nothing beside it
+# may take more cores than the layout's pinned thread count.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS  ?= $(THREADS)
 FINAL_DB    ?= $(ECO_DB)
 FINAL_DEF    = $(FINAL_DB:.odb=.def)
 FINAL_GDS    = $(FINAL_DB:.odb=.gds)
@@ -45,7 +48,7 @@ OWN_CHECKS := check-slvt check-insertion-delay check-clock-slew check-track-shar
 # without the recursive make, so that make -n only prints it.
 signoff-level: $(FINAL_STAGE) $(FINAL_GDS)
 	@mkdir -p $(CHECKS_DIR)
-	@flock $(BUILD)/signoff.lock $(SIGNOFF) run $(SIGNOFF_FLAGS) -j $(THREADS) $(SIGNOFF_TOML); echo $$? > $(CHECKS_DIR)/signoff.status
+	@flock $(BUILD)/signoff.lock $(SIGNOFF) run $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) $(SIGNOFF_TOML); echo $$? > $(CHECKS_DIR)/signoff.status
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-checks; echo $$? > $(CHECKS_DIR)/own-checks.status
 	@echo "sign-off command exit $$(cat $(CHECKS_DIR)/signoff.status), own checks exit $$(cat $(CHECKS_DIR)/own-checks.status)"
 	@test "$$(cat $(CHECKS_DIR)/signoff.status)$$(cat $(CHECKS_DIR)/own-checks.status)" = 00

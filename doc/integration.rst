@@ -38,6 +38,50 @@ moves by more than 1.3 ps. Sign-off meets the port budgets on both layouts
 ``build/handoff`` and release 1.3's under ``build/eco/handoff``. A chip
 that takes release 1.3 takes the second.
 
+Speed grades
+------------
+
+Release 1.4 adds a 1 GHz grade of release 1.3's function, laid out again
+from synthesis. Both grades have the same pins, pin order, pin shapes and
+outline (``make handoff-check`` holds the 1 GHz abstract's pins to release
+1.2's, shape for shape), the same bump sites and the same stack, so that
+the chip can place either in the same site with the same wiring.
+
+===============================  ======================  ======================
+item                             875 MHz (run 14)        1 GHz (run 17)
+===============================  ======================  ======================
+clock at ``clk``                 875 MHz (1,142.9 ps)    1 GHz (1,000 ps)
+``ctl_clk`` and the AXI4-Lite    437.5 MHz, 571.4 ps     500 MHz, 500 ps high
+master                           high
+external delays                  460, 400, 1,140 ps      the same absolute
+                                                         times
+insertion delay at SS, core      288.2 (242.1) ps        292.1 (245.1) ps
+latest (earliest)
+insertion delay at SS, control   275.4 (230.9) ps        270.4 (228.7) ps
+mean arrival at SS, TT, FF       253.1, 189.7, 154.4 ps  249.6, 187.0, 152.7 ps
+port skew                        15.1 ps                 19.4 ps
+power at TT, workload            48.45 mW                53.00 mW
+static drop VDD, VSS             2.58%, 2.75%            2.80%, 2.98%
+===============================  ======================  ======================
+
+The chip must feed the 1 GHz grade a 1 GHz ``clk`` and run the AXI4-Lite
+master at 500 MHz in step with ``ctl_phase``, as at 875 MHz. The port
+budgets keep their absolute times, so the chip's side of each port is
+unchanged. The 1 GHz grade leaves the chip 0.02% of the 3% drop for its own
+share (0.25% at 875 MHz); its worst point is the south-east shadow bank's
+ground, and a chip that cannot hold its share to that should take the 875
+MHz grade or feed that corner more strongly.
+
+The timing models of the two grades differ port by port, because the 1
+GHz grade's netlist and placement are new. Compared arc by arc (``python3
+scripts/compare_models.py`` on the hand-off check's tables), leaving out the
+scan ports, the 1 GHz models read at the median 4.7 ps earlier clock to
+output and 6.3 ps more setup at SS (2.7 and 3.1 ps at FF), with single
+ports up to 127 ps apart (setup of ``rd_tdata[82]``, whose path to its
+register is that much shorter in the new layout). The scan ports differ most, up to 143 ps, because the
+chains are stitched again. A chip must therefore time each grade from its
+own views.
+
 Views
 -----
 
@@ -286,7 +330,8 @@ static drop, VDD      2.58% (18.0 mV)         run 12
 static drop, VSS      2.75% (19.2 mV)         run 12
 power                 48.4 mW                 run 12
 of it, nine SRAMs     35.9 mW (estimate)      run 12
-leakage, TT and SS    1.23 mW, 1.82 mW        run 12 (``make leakage``)
+leakage, TT and SS    1.23 mW, 1.82 mW,       run 12 (``make leakage``)
+                      SRAMs 1.16 mW of each
 ====================  ======================  ==============================
 
 The power and the drop come from the testbench run ``+test=workload`` (16

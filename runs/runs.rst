@@ -198,6 +198,28 @@ reached sign-off.
      - 9,616
      - 54,595 at sign-off
      - ``14-eco-1.3.rst``
+   * - 16 1 GHz grade, placed-timing trial
+     - 92eb86a
+     - placement
+     - -34.8 (placed, ideal clocks)
+     - -79.9
+     - not timed
+     - not run
+     - not run
+     - 14,083 (synthesis, with SRAMs)
+     - 51,372 placed
+     - ``16-1g-trial.rst``
+   * - 17 1 GHz grade, first layout and sign-off
+     - d17adcc
+     - sign-off, all but ``record`` PASS
+     - +147.0
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 9,579
+     - 54,752 at sign-off
+     - ``17-1g-first-layout.rst``
 
 Closed and open
 ---------------

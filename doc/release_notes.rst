@@ -1,0 +1,197 @@
+Release notes
+=============
+
+The block has two speed grades since release 1.4. Releases 1.0 to 1.3 are
+the 875 MHz grade; its layout is release 1.2's, with the functional ECO of
+release 1.3 on top. Each release's figures come from the run that the text
+names; the records are in ``runs/``.
+
+Release 1.3
+-----------
+
+**Release 1.3 is commit** ``1e33481`` **and is signed off**: the CHECK
+register as a functional ECO on release 1.2's layout. Run 14, ``make
+signoff`` with ``--record`` from a clean clone with an empty build folder,
+rebuilt release 1.2 byte for byte and signed it off again (SIGNOFF PASS),
+then ran the ECO and its own configuration, ``signoff/nvme_qex_eco1.toml``
+(SIGNOFF PASS, 29 passed), with every own check passing on both layouts and
+``make handoff-check`` passing on both. The first pass of run 14 found a
+variable clash in the floorplan check (fixed in commit 556a554), after which
+the check and the ECO level were run again in the same clone. Commit
+1e33481 holds run 14's record and documents. Run 15, ``--release`` on it in
+the same clone, rebuilt nothing and passed the release bars of both
+configurations (SIGNOFF PASS, 29 and 30 passed, every recorded figure within its bound), with every own check passing on both
+layouts, and ``make handoff-check`` passed again on both, the ECO abstract's
+pins equal to release 1.2's. The ECO added 86 cells and removed 9, moved no
+release cell and rerouted 299 nets; the pins, pin order, outline, placement
+and clock tree are release 1.2's, but for the exceptions that the
+configuration lists. The ECO's method, review and figures are in
+``runs/14-eco-1.3.rst``; what the chip sees change is in the integration
+notes.
+
+In release 1.3 (runs 14 and 15):
+
+* CHECK.DEALLOC_READ at 0x054, specified, modelled, built and tested as
+  patches in ``eco/`` (specification, model and vectors, RTL, bench), and
+  laid out as a scripted ECO on release 1.2's routed database: 86 cells
+  added against an estimate of 120, none moved, hold at FF +7.0 ps in both
+  modes.
+* Open: sign-off's clock skew figure rose from 23.1 to
+  41.0 ps, because the route stage's netlist update placed one new flop
+  away from its clock leaf; the bench does not hold the old-value bound of
+  a CHECK write, and a probe mutant that delivers CHECK three cycles late
+  passes the new tests (the port rule still holds for it).
+
+
+Release 1.2
+-----------
+
+**Release 1.2 is commit** ``e57de09`` **and is signed off**: run 12,
+``make signoff`` with ``--record`` on commit b5dc8e3 from a clean clone with
+an empty build folder, ended in SIGNOFF PASS, every own check passed, every
+hand-off view passed its check against the layout, and ``make
+hold-correlation`` passed in both modes. Commit e57de09 adds run 12's record
+and documents, and run 13, ``--release`` on it in the same clone, rebuilt
+nothing, passed the release bars and all 22 recorded figures (SIGNOFF PASS,
+29 passed), and ``make handoff-check`` passed again. Release 1.2 takes the hold
+repair back to what the design needs: the scan chains are stitched again by
+leaf of the clock tree, hold repair may use the kit's delay cells and pads
+only the ends that miss its margin, and setup is repaired on every path
+under 110 ps. Release 1.1 is commit 106d77e (runs 10 and 11). The figures
+below come from run 12. RTL freeze stands, with the outline fixed at
+134.46 x 201.69 um (52% starting utilization at a 1.5 aspect).
+
+==========================  ============  ============  ============  ============
+figure                      1.0 (run 08)  1.1 (run 10)  1.2 (run 12)  1.3 (run 14)
+==========================  ============  ============  ============  ============
+hold cells                  7,152         6,754         1,869         1,869
+cells at sign-off           59,723        59,207        54,518        54,595
+cell area                   10,055 um2    9,968 um2     9,608 um2     9,616 um2
+power at TT, workload       48.2 mW       48.5 mW       48.4 mW       48.5 mW
+leakage at TT, SS           1.24, 1.89    1.24, 1.87    1.23, 1.82    1.23 at TT
+                            mW            mW            mW            (sign-off)
+setup at SS                 +119.1 ps     +82.0 ps      +145.3 ps     +145.3 ps
+hold at FF, func and shift  +8.1, +7.6    +8.1, +7.3    +7.0, +7.0    +7.0, +7.0
+                            ps            ps            ps            ps
+==========================  ============  ============  ============  ============
+
+Leakage is ``make leakage`` on each release's final layout; for 1.3 it is
+sign-off's leakage at TT. Each figure includes the nine SRAMs' 1.16 mW
+(128.9 uW each in their typical view), which ``make leakage`` counted as
+cells until commit a2d3bd0; the cells alone leak 0.071 mW at TT and 0.663
+mW at SS in release 1.2's layout. Power is sign-off's, on the workload run.
+
+The targets of the 875 MHz grade as release 1.2 met them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured
+     - run
+   * - setup at SS, 875 MHz, 35 ps uncertainty, 5% OCV
+     - slack at least 0
+     - +145.3 ps
+     - 12 (sign-off slack)
+   * - hold at SS and FF, 10 ps uncertainty
+     - slack at least 0
+     - +7.0 ps at FF in both modes
+     - 12 (sign-off slack)
+   * - port budgets (460, 400 and 1,140 ps)
+     - met in every mode and corner
+     - met, port skew 15.1 ps
+     - 12 (sign-off slack, sdc, clocks)
+   * - insertion delay, core_clk
+     - at most 350 ps
+     - 288.2 ps
+     - 12 (``check-insertion-delay``)
+   * - insertion delay, ctl_clk
+     - at most 420 ps
+     - 275.1 ps
+     - 12 (``check-insertion-delay``)
+   * - SLVT share
+     - at most 35%
+     - 1.9%
+     - 12 (``check-slvt``)
+   * - starting utilization, aspect
+     - 52%, 1.5
+     - 51.9%, 1.500
+     - 12 (``check-floorplan``)
+   * - static IR drop per rail, bumps on M7 at 40 um, 1.5 mW per SRAM
+     - at most 3%
+     - 2.75% (estimate)
+     - 12 (sign-off ir)
+   * - grid track share, M6 and M7
+     - at most 20% each
+     - 18.9%, 17.8%
+     - 12 (``check-track-share``)
+   * - shapes above M7 in the GDS
+     - none
+     - none
+     - 12 (``check-gds-layers``)
+   * - pins: streaming on the west edge (M4), the rest north (M5), every bus
+       in bit order
+     - as stated
+     - as stated
+     - 12 (``check-floorplan``, ``handoff-check-abstract``)
+   * - scan, 16 balanced chains
+     - within one flop
+     - 840 to 841 flops, all shift
+     - 12 (``check-scan-shift``)
+   * - write and read data rate
+     - at least 15.84 bytes per cycle
+     - 16.0 each
+     - 12 (bench ``test=workload``)
+   * - SQ issue rate
+     - at least 0.95 per cycle
+     - 1.0
+     - 12 (bench ``test=peak``)
+   * - hazard release
+     - at most 10 cycles
+     - 9
+     - 12 (bench ``test=release``)
+   * - size, cells as placed
+     - about 50,000
+     - 50,383 (54,518 at sign-off)
+     - 12 (``make cell-count``, sign-off size)
+   * - hand-off views
+     - GDS, netlist, SDC, LEF with pin order, Liberty, SPEF, stack script
+     - 11 views, each checked against the layout
+     - 12 (``make handoff-check``)
+
+Of the 54,518 cells (run 12, ``make cell-count``), 50,383 are placed; the
+clock-tree stage adds 282 port buffers, 1,614 clock-tree buffers, 1,521 hold
+cells and 456 cells of timing repair, routing 212 hold cells less 86 of
+timing repair, and the ECO 136 hold cells. The timing models agree with the
+block's flat timing within 2 ps wherever they are optimistic, and the
+layout's hold at FF agrees with sign-off's within 0.07 ps on the worst 100
+endpoints of each mode (run 12).
+
+
+Closed in release 1.2:
+
+* Hold cells fell from 6,754 to 1,869 and the block from 59,207 to 54,518
+  cells, with hold at FF +7.0 ps in both modes and setup at SS +145.3 ps
+  (run 12). ``make hold-account`` sorts every hold cell by stage, mode, path
+  class and skew; in release 1.1 most sat on scan hops between clock-tree
+  leaves or were padding that neither mode needed.
+* ``make hold-correlation`` passes again in scan shift: layout repairs the
+  inputs for 2 ps more hold, since its port reference register can differ
+  from sign-off's (run 10).
+* Power at TT is 48.4 mW, against 48.5 mW in release 1.1.
+
+
+Release 1.1
+-----------
+
+Closed in release 1.1: every bus in bit order along its edge, held by the
+floorplan check (CI) and the abstract's hand-off check; the cell count by
+stage; CI with its sign-off checks and the flow side by side.
+
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 8345600, signed off by run 08; run 09 passed the
+release bars on commit 9ddaf1d.

@@ -398,9 +398,9 @@ that covers the case.
        3.15%, not 3.03%, and a cell-only region at 2.62% today could
        become the worst point.
      - high
-     - The plan gives 2.75 to 3.15%. The grade's first layout is measured
-       before the grid is changed, and the grid is strengthened only
-       where sign-off's drop is over the limit.
+     - The plan gives about 3.03% and up to 3.14%, with the SRAMs counted
+       as sign-off counts them (their view's clock energy rises too). The
+       grade's first layout is measured before the grid is changed.
      - sign-off ``ir`` on the grade's layout (run 17)
    * - 37
      - The M6 and M7 headroom under the 20% track limit (+6% and +12%
@@ -489,8 +489,9 @@ that covers the case.
      - The power estimate is a floor, since resynthesis at 1,000 ps also
        upsizes, and most of the 1.23 mW of leakage may not be the cells'.
      - low
-     - The plan gives at least 53.3 mW. ``make leakage`` gives the cells'
-       leakage alone (the SRAM view states none).
+     - The plan's estimate counts the SRAMs as sign-off does (1.5 mW and
+       their view), 53.3 mW or more. ``make leakage`` gives the cells' and
+       the SRAMs' leakage apart.
      - sign-off ``power`` (run 17); ``make grade-leakage``
    * - 48
      - The nearest streaming port paths are the ready fan-out

@@ -335,27 +335,29 @@ swaps more cells to faster flavours, with LVT first. Release 1.2 ends at
 needs.
 
 Power. Sign-off's power on the workload run of release 1.3 is 48.45 mW at TT
-(run 14): 13.5 mW for the nine SRAMs at 1.5 mW each, 33.7 mW of switching and
-internal power of the cells and 1.23 mW of the cells' leakage. The workload
-is the same number of cycles at either grade, so the cells' dynamic power
-rises with the clock, to 33.7 x 1.143 = 38.5 mW, while the SRAMs stay at
-13.5 mW. Resynthesis at the shorter period upsizes cells and takes more
-SLVT, so the estimate, 53.3 mW, is a floor.
+(run 14). It counts each SRAM at the specification's 1.5 mW plus what its
+typical view gives (clock energy and 128.9 uW of leakage), 3.99 mW a bank
+and 35.87 mW in all; the cells take 12.58 mW, of which 0.07 mW is leakage.
+The workload is the same number of cycles at either grade, so all but the
+fixed 1.5 mW a bank and the leakage rise with the clock: (48.45 - 13.5 -
+1.23) x 1.143 + 13.5 + 1.23 = 53.3 mW, and more where resynthesis at the
+shorter period upsizes cells.
 
 Static IR drop. Sign-off judges the drop at its default corner, TT at
 0.7 V, at both grades. Release 1.3 drops 2.58% on VDD and 2.75% on VSS (run
-14), both worst at a shadow bank's supply pins on the east edge. The grid is
-resistive and linear, so the drop at any point is the sum of each current's
-share. The cells' current rises by about 1.145 and the SRAMs' stays, so the
-drop at 1 GHz lies between 2.75% (all of it from the SRAMs) and 2.75 x 1.145
-= 3.15% (all of it from the cells), and a point in the logic now at 2.62%
-or more could become the worst. The limit of 3% may therefore break. The
-first layout at 1 GHz is measured before the grid is changed. Within 20% of
-the tracks, the grid can add 1.1 points of M6 (6% more M6 metal) and 2.2
-points of M7 (12% more), from 18.9% and 17.8% in release 1.2's final layout.
-That alone cuts the drop by less than the 4.8% that 3.15% would need,
-because the drop at an SRAM's pins runs mostly through M4 and M5. M5 has no
-limit of its own, and its straps over the SRAMs join their M4 supply pins.
+14), both worst at a shadow bank's supply pins on the east edge, where the
+banks' current dominates. The grid is resistive and linear, so the drop at
+any point is the sum of each current's share, and with 72% of the power
+rising by 1.143 the drop at 1 GHz lies near 2.75 x 1.10 = 3.03%, up to
+2.75 x 1.143 = 3.14% at a point fed by the rising currents alone. The limit
+of 3% may therefore break. The first layout at 1 GHz is measured before the
+grid is changed. Within 20% of the tracks, the grid can add 1.1 points of
+M6 (6% more M6 metal) and 2.2 points of M7 (12% more), from 18.9% and 17.8%
+in release 1.2's final layout. That alone cuts the drop by less than the
+4.8% that 3.14% would need, because the drop at an SRAM's pins runs
+mostly through M4 and M5. M5 has no limit of its own, and its straps over
+the SRAMs join their M4 supply pins. A wider M7 strap would also change the
+abstract's supply pins, which the two grades must share.
 
 Hold. Hold does not scale with the clock, but the grade is laid out again,
 with more fast cells whose clock-to-output at FF is shorter, and every SRAM

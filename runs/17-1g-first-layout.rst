@@ -75,6 +75,17 @@ corner bump is VDD, so that bank's ground current runs about 40 um to the
 nearest VSS bumps, and the next worst bank reads 2.33%. The drop meets the
 limit of 3% by 0.02%, far less than the 0.25% that the 875 MHz grade leaves.
 
+One change of the grid was tried for margin, in a scratch clone and not
+committed: the SRAMs' own grid with M5 straps at a 1.35 um pitch, against
+the core grid's 2.7 um, to shorten the M4 supply stripes' run inside each
+bank (M5 share 22.5%, no limit; M6 and M7 unchanged, so the abstract's
+supply pins stay). Routed clean, its ``signoff run --only ir`` on
+``7_finish`` read 3.0486% on VSS at the same bank, worse, with the same
+53.0 mW. The macro grid's straps take the place of the core grid's M5 over
+each bank, and its cause was not analysed further. M6 cannot widen within
+its 20% (one more track a strap would take 21.8%), and a wider M7 would
+change the supply pins, so the grid stays as at 875 MHz.
+
 Setup correlation
 -----------------
 

@@ -206,6 +206,9 @@ checks-fail-demo: $(TECH_LEF)
 	$(call expect_failure,handoff-manifest,$(call check_manifest,$(HANDOFF_DIR),$(BAD_INPUTS)/stale_manifest.txt),manifest: FAIL)
 	$(call expect_failure,hold-correlation,$(PYTHON) scripts/hold_correlation.py \
 	  --signoff $(BAD_INPUTS)/hold_signoff_slacks.tsv --flow $(BAD_INPUTS)/hold_flow_late_reference.rpt --tolerance 1.0,over the tolerance)
+	$(call expect_failure,setup-correlation,$(PYTHON) scripts/hold_correlation.py --check setup \
+	  --signoff $(BAD_INPUTS)/setup_signoff_slacks.tsv --flow $(BAD_INPUTS)/setup_flow_pessimistic.rpt \
+	  --tolerance $(SETUP_CORRELATION_LIMIT_PS),over the tolerance)
 	@echo "every own check fails on its bad input"
 
 # HAND-OFF

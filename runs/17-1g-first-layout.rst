@@ -58,6 +58,22 @@ clock skew (sign-off)          41.0 ps             31.9 ps
 port skew                      15.1 ps             19.4 ps
 =============================  ==================  ==================
 
+Cells by stage, as sign-off counts them (``make cell-count`` on run 12's
+build and ``make grade-cell-count`` on this one):
+
+======================  ===============================  ===============================
+stage                   875 MHz (run 12)                 1 GHz (run 17)
+======================  ===============================  ===============================
+placement               50,383 (2,301 placement repair,  51,372 (2,698 placement repair,
+                        493 scan-enable tree)            493 scan-enable tree)
+clock-tree stage        +3,873: 282 port buffers, 1,614  +3,028: 284 port buffers, 1,655
+                        tree, 1,521 hold, +456 timing    tree, 1,082 hold, +7 timing
+routing                 +126: 212 hold, -86 timing       +134: 220 hold, -86 timing
+sign-off ECO            +136 hold                        +218 hold
+final                   54,518 (54,595 with release      54,752
+                        1.3's ECO)
+======================  ===============================  ===============================
+
 The worst setup path at SS is ``u_cmdgen.drawn_count[0]`` to ``running``
 (+147.0 ps, 30 cells, all SLVT past the first buffer): the 32-bit count
 of drawn commands, plus one, against the command limit. The classes of run 16 all keep +150 ps or more.

@@ -220,6 +220,17 @@ reached sign-off.
      - 9,579
      - 54,752 at sign-off
      - ``17-1g-first-layout.rst``
+   * - 18 release 1.4, with ``--record``
+     - 26eef8c
+     - sign-off of all three layouts, PASS
+     - +147.0 (1 GHz)
+     - 0
+     - +6.8 (1 GHz)
+     - 0
+     - 0
+     - 9,579 (1 GHz)
+     - 54,752 at sign-off (1 GHz)
+     - ``18-release-1.4.rst``
 
 Closed and open
 ---------------

@@ -19,6 +19,26 @@ nvme_qex,setup_slack_ns,0.145268
 nvme_qex,synth_cells,47624
 nvme_qex,timed_endpoints,59466
 nvme_qex,wire_length_um,409935
+nvme_qex_1g,bench_cycles,30008
+nvme_qex_1g,bench_rd_bytes_per_cycle,16
+nvme_qex_1g,bench_release_max_cycles,9
+nvme_qex_1g,bench_sq_cmds_per_cycle,1
+nvme_qex_1g,bench_steady_end_ns,19729
+nvme_qex_1g,bench_steady_start_ns,3345
+nvme_qex_1g,bench_wd_bytes_per_cycle,16
+nvme_qex_1g,cell_area_um2,9578.84
+nvme_qex_1g,core_area_um2,27119.2
+nvme_qex_1g,die_area_um2,27119.2
+nvme_qex_1g,excepted_endpoints,24
+nvme_qex_1g,exceptions,4
+nvme_qex_1g,hold_slack_ns,0.006848
+nvme_qex_1g,max_delays_ns,1
+nvme_qex_1g,period_ns,1
+nvme_qex_1g,power_mw,52.9963
+nvme_qex_1g,setup_slack_ns,0.146974
+nvme_qex_1g,synth_cells,48244
+nvme_qex_1g,timed_endpoints,59482
+nvme_qex_1g,wire_length_um,417788
 nvme_qex_eco1,bench_cycles,30008
 nvme_qex_eco1,bench_rd_bytes_per_cycle,16
 nvme_qex_eco1,bench_release_max_cycles,9

@@ -1,0 +1,43 @@
+Run 18: release 1.4, the run with --record
+==========================================
+
+Run 18 is ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=14`` at 8
+threads in a fresh clone with an empty build folder, on commit 26eef8c. It
+rebuilt all three layouts from the RTL and signed each off in turn, with
+every own check on each, in 1 h 51 min. Sign-off took 14 jobs, since
+nothing else ran; the layout stages kept 8 threads, as their stamps hold.
+
+::
+
+    SIGNOFF PASS nvme_qex: 28 passed; not applicable: frozen, antenna,
+                 rebuilt, levels, faults, record
+    SIGNOFF PASS nvme_qex_eco1: 29 passed; not applicable: antenna,
+                 rebuilt, levels, faults, record
+    SIGNOFF PASS nvme_qex_1g: 28 passed; not applicable: frozen, antenna,
+                 rebuilt, levels, faults, record
+    release 1.2 layout exit 0, ECO layout exit 0, 1 GHz grade exit 0
+
+Every own check passed on each of the three layouts (SLVT, insertion delay,
+clock slew, track share, floorplan, GDS layers, scan shift, four-state
+reset). ``record`` is not applicable with ``--record``: it wrote the
+figures to ``runs/signoff.csv``. The rows of release 1.2 and release 1.3
+came out equal to those of run 14, and the grade's 20 rows are new.
+
+The final DEFs are byte-identical to the signed-off ones: release 1.2's to
+run 12's (sha256 f0658e41...), the ECO's to run 14's (3ab642a4...), and the
+1 GHz grade's to run 17's working build (c81870e7...). The figures of run
+17 therefore stand for this run:
+
+=============================  ==========  ==========  ==========
+figure                         1.2         1.3 (ECO)   1 GHz
+=============================  ==========  ==========  ==========
+setup at SS                    +145.3 ps   +145.3 ps   +147.0 ps
+hold at FF, func and shift     +7.0 ps     +7.0 ps     +6.8 ps
+static drop (worst rail)       2.75%       2.75%       2.98%
+power at TT, workload          48.45 mW    48.45 mW    53.00 mW
+port skew                      15.1 ps     15.1 ps     19.4 ps
+clock skew (sign-off)          23.1 ps     41.0 ps     31.9 ps
+=============================  ==========  ==========  ==========
+
+Not part of this run: ``--release`` of each configuration, ``make
+handoff-check``, CI's time alone, and ``make leakage-eco1``.

@@ -6,6 +6,19 @@ the 875 MHz grade; its layout is release 1.2's, with the functional ECO of
 release 1.3 on top. Each release's figures come from the run that the text
 names; the records are in ``runs/``.
 
+Release 1.4
+-----------
+
+Release 1.4 is commit ddfb9f1 and adds the 1 GHz grade, ``nvme_qex_1g``:
+release 1.3's function laid out again from synthesis at a 1,000 ps core
+clock, with release 1.2's pins, outline and macro plan. Runs 16 and 17
+placed and laid it out, run 18 (``make signoff`` with ``--record`` from a
+clean clone) signed off all three layouts, and run 19 (``--release``)
+passed the release bars of all three, followed by ``make handoff-check``.
+The grade meets every bar of the 875 MHz grade: setup at SS +147.0 ps,
+hold at FF +6.8 ps in both modes, static drop 2.98% on VSS against 3%. The
+README gives its figures beside the 875 MHz grade's.
+
 Release 1.3
 -----------
 

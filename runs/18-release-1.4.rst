@@ -1,5 +1,5 @@
-Run 18: release 1.4, the run with --record
-==========================================
+Runs 18 and 19: release 1.4
+===========================
 
 Run 18 is ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=14`` at 8
 threads in a fresh clone with an empty build folder, on commit 26eef8c. It
@@ -39,5 +39,31 @@ port skew                      15.1 ps     15.1 ps     19.4 ps
 clock skew (sign-off)          23.1 ps     41.0 ps     31.9 ps
 =============================  ==========  ==========  ==========
 
-Not part of this run: ``--release`` of each configuration, ``make
-handoff-check``, CI's time alone, and ``make leakage-eco1``.
+Run 19: the release run
+-----------------------
+
+Run 19 is ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=14`` on
+commit ddfb9f1, which holds run 18's record, in the same clone. It rebuilt
+nothing and ended with::
+
+    PASS  record       22 of 22 items passed
+    SIGNOFF PASS nvme_qex: 29 passed; not applicable: frozen, antenna,
+                 rebuilt, levels, faults
+    PASS  record       22 of 22 items passed
+    SIGNOFF PASS nvme_qex_eco1: 30 passed; not applicable: antenna,
+                 rebuilt, levels, faults
+    PASS  record       22 of 22 items passed
+    SIGNOFF PASS nvme_qex_1g: 29 passed; not applicable: frozen,
+                 antenna, rebuilt, levels, faults
+    release 1.2 layout exit 0, ECO layout exit 0, 1 GHz grade exit 0
+
+with every own check passing on each of the three layouts. ``make
+handoff-check`` then built and checked the views of all three: 8 of 8 checks on each
+layout, and the abstract pins of the ECO and of the 1 GHz grade equal
+release 1.2's, pin for pin. ``make leakage-eco1`` in the same clone gave
+release 1.3's layout 1.231 mW at TT and 1.823 mW at SS, of which the cells
+0.071 and 0.663 mW, the same as release 1.2's to the microwatt.
+
+CI's time alone on commit ddfb9f1 was measured after this run, in a clean
+clone with an empty ``HOME``; the README gives the figure.
+

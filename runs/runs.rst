@@ -231,6 +231,17 @@ reached sign-off.
      - 9,579 (1 GHz)
      - 54,752 at sign-off (1 GHz)
      - ``18-release-1.4.rst``
+   * - 19 release bars, 1.4
+     - ddfb9f1
+     - sign-off of all three layouts with ``--release``, PASS
+     - +147.0 (1 GHz)
+     - 0
+     - +6.8 (1 GHz)
+     - 0
+     - 0
+     - 9,579 (1 GHz)
+     - 54,752 at sign-off (1 GHz)
+     - ``18-release-1.4.rst``
 
 Closed and open
 ---------------

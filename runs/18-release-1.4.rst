@@ -64,6 +64,6 @@ release 1.2's, pin for pin. ``make leakage-eco1`` in the same clone gave
 release 1.3's layout 1.231 mW at TT and 1.823 mW at SS, of which the cells
 0.071 and 0.663 mW, the same as release 1.2's to the microwatt.
 
-CI's time alone on commit ddfb9f1 was measured after this run, in a clean
-clone with an empty ``HOME``; the README gives the figure.
+CI alone on commit ddfb9f1, in a clean clone with an empty ``HOME`` and
+nothing else running, passed in 1,011 s (``.ci/run``).
 

@@ -341,19 +341,17 @@ floorplan-check: $(PLACE_DB)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --netlist $(SYNTH_NETLIST)
 
 # CI branches
-# The sign-off checks of the two functions (release 1.2's RTL, and release
-# 1.3's patched copy, which the 1 GHz grade shares) and the flow run side by
-# side on the 15 cores. The sign-off command builds the bench two or three
-# times (bench, coverage, mutants) on 4 cores each, so each sign-off branch
-# gets 6 threads. The flow branch takes the other 3: the release's flow
-# through placement and its checks, then the 1 GHz grade's.
+# The sign-off checks of the RTL and the flow run side by side on the 15
+# cores. The sign-off command builds the bench two or three times (bench,
+# coverage, mutants) on 4 cores each, so its branch gets 8 threads. The flow
+# branch takes 6: the 875 MHz grade's flow through placement and its checks,
+# then the 1 GHz grade's.
 CI_DIR             := $(BUILD)/ci
-CI_SIGNOFF_THREADS := 6
-CI_FLOW_THREADS    := 3
+CI_SIGNOFF_THREADS := 8
+CI_FLOW_THREADS    := 6
 CI_SIGNOFF_STEPS   := ci-signoff
-CI_ECO_STEPS       := ci-eco1
 CI_FLOW_STEPS      := bench-random-starts ci-flow floorplan-check equivalence early ci-1g
-CI_STEPS           := $(CI_SIGNOFF_STEPS) $(CI_ECO_STEPS) $(CI_FLOW_STEPS)
+CI_STEPS           := $(CI_SIGNOFF_STEPS) $(CI_FLOW_STEPS)
 
 # Each step is a make of its own, with its output in build/ci/STEP.log. The
 # thread count goes on that make's command line, so the default of 8 stays
@@ -378,17 +376,12 @@ endef
 
 # The logs are shown once every branch has ended, since make's output
 # would interleave.
-# Two branches read the ECO's patched copy, so it is made once before they
-# start.
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
-	@$(MAKE) --no-print-directory eco-src > $(CI_DIR)/eco-src.log 2>&1 || { cat $(CI_DIR)/eco-src.log; exit 1; }
 	@start=$$(date +%s); \
 	( $(call ci_branch,$(CI_SIGNOFF_THREADS),$(CI_SIGNOFF_STEPS)) ) & signoff_branch=$$!; \
-	( $(call ci_branch,$(CI_SIGNOFF_THREADS),$(CI_ECO_STEPS)) ) & eco_branch=$$!; \
 	( $(call ci_branch,$(CI_FLOW_THREADS),$(CI_FLOW_STEPS)) ) & flow_branch=$$!; \
 	wait $$signoff_branch; signoff_status=$$?; \
-	wait $$eco_branch; eco_status=$$?; \
 	wait $$flow_branch; flow_status=$$?; \
 	for step in $(CI_STEPS); do \
 	  if [ -f $(CI_DIR)/$$step.log ]; then \
@@ -401,7 +394,7 @@ ci:
 	  printf '%-20s %-8s %5s s\n' $$step $$(cat $(CI_DIR)/$$step.result 2>/dev/null || echo "NO-RESULT 0"); \
 	done; \
 	printf '%-20s %-8s %5s s\n' all "" $$(( $$(date +%s) - start )); \
-	[ $$signoff_status -eq 0 ] && [ $$eco_status -eq 0 ] && [ $$flow_status -eq 0 ]
+	[ $$signoff_status -eq 0 ] && [ $$flow_status -eq 0 ]
 
 
 # BUMP SOURCES
@@ -428,8 +421,14 @@ clean:
 # OWN CHECKS, SIGN-OFF AND HAND-OFF
 include signoff/checks.mk
 
-# FUNCTIONAL ECO ON THE RELEASE 1.2 LAYOUT
-include eco/eco.mk
-
 # SPEED GRADE AT 1 GHZ
 include grade_1g/grade.mk
+
+# SIGN-OFF OF BOTH GRADES
+# Each grade is rebuilt where its stamps say so, signed off and put through
+# every own check. A failure of the first grade does not stop the second.
+signoff:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-level; echo $$? > $(BUILD)/signoff-875.status
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-1g; echo $$? > $(BUILD)/signoff-1g.status
+	@echo "875 MHz grade exit $$(cat $(BUILD)/signoff-875.status), 1 GHz grade exit $$(cat $(BUILD)/signoff-1g.status)"
+	@test "$$(cat $(BUILD)/signoff-875.status)$$(cat $(BUILD)/signoff-1g.status)" = 00

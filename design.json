@@ -56,12 +56,12 @@
       "+test=hazards",
       "+test=ids",
       "+test=raced",
-      "+test=errors",
-      "+test=regs",
+      "+test=errors,dealloc_read",
+      "+test=regs,check_regs",
       "+test=reset_core",
-      "+test=reset_ctl",
+      "+test=reset_ctl,check_reset",
       "+test=reset_both",
-      "+test=ordering"
+      "+test=ordering,check_write"
     ]
   },
   "spec": "doc/interface.rst",

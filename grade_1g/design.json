@@ -1,21 +1,21 @@
 {
   "top": "nvme_qex",
   "files": [
-    "build/eco/src/rtl/qex_pkg.sv",
-    "build/eco/src/rtl/qex_sync.sv",
-    "build/eco/src/rtl/qex_icg.sv",
-    "build/eco/src/rtl/qex_sram.sv",
-    "build/eco/src/rtl/qex_clkrst.sv",
-    "build/eco/src/rtl/qex_regs.sv",
-    "build/eco/src/rtl/qex_cmdgen.sv",
-    "build/eco/src/rtl/qex_hazard.sv",
-    "build/eco/src/rtl/qex_cmdtab.sv",
-    "build/eco/src/rtl/qex_shadow.sv",
-    "build/eco/src/rtl/qex_cqmatch.sv",
-    "build/eco/src/rtl/qex_patgen.sv",
-    "build/eco/src/rtl/qex_checker.sv",
-    "build/eco/src/rtl/qex_errlog.sv",
-    "build/eco/src/rtl/nvme_qex.sv"
+    "rtl/qex_pkg.sv",
+    "rtl/qex_sync.sv",
+    "rtl/qex_icg.sv",
+    "rtl/qex_sram.sv",
+    "rtl/qex_clkrst.sv",
+    "rtl/qex_regs.sv",
+    "rtl/qex_cmdgen.sv",
+    "rtl/qex_hazard.sv",
+    "rtl/qex_cmdtab.sv",
+    "rtl/qex_shadow.sv",
+    "rtl/qex_cqmatch.sv",
+    "rtl/qex_patgen.sv",
+    "rtl/qex_checker.sv",
+    "rtl/qex_errlog.sv",
+    "rtl/nvme_qex.sv"
   ],
   "inc": [],
   "clocks": [
@@ -40,32 +40,32 @@
   "bench": {
     "top": "nvme_qex_tb",
     "files": [
-      "build/eco/src/tb/qex_tb_pkg.sv",
-      "build/eco/src/tb/nvme_qex_tb.sv"
+      "tb/qex_tb_pkg.sv",
+      "tb/nvme_qex_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/eco/src/tests/cases"
+      "tests/cases"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +cases=build/eco/src/tests/cases",
-      "+test=peak +cases=build/eco/src/tests/cases",
-      "+test=release +cases=build/eco/src/tests/cases",
-      "+test=hazards +cases=build/eco/src/tests/cases",
-      "+test=ids +cases=build/eco/src/tests/cases",
-      "+test=raced +cases=build/eco/src/tests/cases",
-      "+test=errors,dealloc_read +cases=build/eco/src/tests/cases",
-      "+test=regs,check_regs +cases=build/eco/src/tests/cases",
-      "+test=reset_core +cases=build/eco/src/tests/cases",
-      "+test=reset_ctl,check_reset +cases=build/eco/src/tests/cases",
-      "+test=reset_both +cases=build/eco/src/tests/cases",
-      "+test=ordering,check_write +cases=build/eco/src/tests/cases"
+      "+test=workload",
+      "+test=peak",
+      "+test=release",
+      "+test=hazards",
+      "+test=ids",
+      "+test=raced",
+      "+test=errors,dealloc_read",
+      "+test=regs,check_regs",
+      "+test=reset_core",
+      "+test=reset_ctl,check_reset",
+      "+test=reset_both",
+      "+test=ordering,check_write"
     ]
   },
-  "spec": "build/eco/src/doc/interface.rst",
-  "model": "build/eco/src/model/qex_model.py",
+  "spec": "doc/interface.rst",
+  "model": "model/qex_model.py",
   "macros": [
     "fakeram_256x64"
   ],

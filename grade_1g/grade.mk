@@ -1,6 +1,5 @@
 # SPEED GRADE AT 1 GHZ
-# The function of release 1.3 (the patched copy that the ECO builds under
-# build/eco/src) laid out again from synthesis at a 1,000 ps core clock. The
+# The same RTL laid out again from synthesis at a 1,000 ps core clock. The
 # grade runs the main flow and its checks in a make of its own, with its own
 # constraints (SDC_PREFIX), flow settings (SPEED_GRADE in flow/settings.tcl),
 # design JSON, sign-off configuration and build folder.
@@ -9,7 +8,6 @@ GRADE_TOML := signoff/$(GRADE_NAME).toml
 GRADE_DIR  := $(BUILD)/grade_1g
 
 GRADE_VARIABLES = GRADE_LEVEL=1 SPEED_GRADE=1g SIGNOFF_TOML=$(GRADE_TOML) SDC_PREFIX=constraints/$(GRADE_NAME) \
-  RTL_FILES="$(ECO_RTL_FILES)" CHECK_RTL_FILES="$(ECO_RTL_FILES)" \
   SYNTH_DIR=$(GRADE_DIR)/synth PNR_DIR=$(GRADE_DIR)/pnr CHECKS_DIR=$(GRADE_DIR)/checks \
   HANDOFF_DIR=$(GRADE_DIR)/handoff ECO_INPUT_DIR=$(GRADE_DIR)/signoff/eco-input \
   SIGNOFF_DIR=$(BUILD)/signoff/$(GRADE_NAME)
@@ -23,7 +21,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(GRA
 # make grade-TARGET makes TARGET of the main flow for the grade: synth,
 # floorplan, pdn, place, cts, route, finish, eco (the final layout with its
 # GDS), and the checks and reports that follow a stage.
-grade-%: $(ECO_SRC)/applied
+grade-%:
 	@$(GRADE_MAKE) $*
 
 # EQUIVALENCE OF THE PLACED NETLIST
@@ -35,15 +33,15 @@ placed-equivalence: $(PLACE_DB) scripts/export_layout.tcl
 	@$(call show_run,$(call prove_netlist,$(PNR_DIR)/equivalence/4_place.v,$(PNR_DIR)/equivalence/proof),$(PNR_DIR)/equivalence/proof.log)
 
 # SIGN-OFF, HAND-OFF AND CI
-signoff-1g: $(ECO_SRC)/applied
+signoff-1g:
 	@$(GRADE_MAKE) signoff-level
 
-handoff-1g: $(ECO_SRC)/applied
+handoff-1g:
 	@$(GRADE_MAKE) handoff
 
 # The grade's views and their checks, and its abstract's pins against
 # release 1.2's, so that either grade drops into the same place.
-handoff-check-1g: $(ECO_SRC)/applied $(HANDOFF_DIR)/$(DESIGN).lef
+handoff-check-1g: $(HANDOFF_DIR)/$(DESIGN).lef
 	@$(GRADE_MAKE) handoff-check; echo $$? > $(GRADE_DIR)/handoff-check.status
 	@$(call show_run,$(PYTHON) scripts/compare_lef_pins.py --lef $(GRADE_DIR)/handoff/$(DESIGN).lef \
 	  --against $(HANDOFF_DIR)/$(DESIGN).lef --macro $(DESIGN),$(GRADE_DIR)/handoff/check/lef-pins.log)
@@ -53,10 +51,10 @@ handoff-check-1g: $(ECO_SRC)/applied $(HANDOFF_DIR)/$(DESIGN).lef
 # placed design (no unconstrained endpoint, no constraint that matches
 # nothing, no illegal macro, no unconnected supply), the floorplan check, the
 # proof of the placed netlist and sign-off's early run on it.
-ci-1g: $(ECO_SRC)/applied
+ci-1g:
 	@$(GRADE_MAKE) ci-flow floorplan-check placed-equivalence early
 
-ifeq ($(ECO_LEVEL)$(GRADE_LEVEL),)
+ifeq ($(GRADE_LEVEL),)
 handoff: handoff-1g
 handoff-check: handoff-check-1g
 endif

@@ -98,6 +98,7 @@ module nvme_qex #(
   logic [15:0]  cfg_timeout;
   logic [63:0]  cfg_lba_base;
   logic [63:0]  cfg_data_base;
+  logic [1:0]   cfg_dealloc_read;
   logic         cmd_start;
   logic         cmd_stop;
   logic         cmd_clear_errors;
@@ -248,6 +249,7 @@ module nvme_qex #(
     .cfg_timeout         (cfg_timeout),
     .cfg_lba_base        (cfg_lba_base),
     .cfg_data_base       (cfg_data_base),
+    .cfg_dealloc_read    (cfg_dealloc_read),
     .cmd_start           (cmd_start),
     .cmd_stop            (cmd_stop),
     .cmd_clear_errors    (cmd_clear_errors),
@@ -496,6 +498,7 @@ module nvme_qex #(
     .core_reset      (core_reset),
     .clearing        (clearing),
     .started         (started),
+    .dealloc_read    (cfg_dealloc_read),
     .rd_tvalid       (rd_tvalid),
     .rd_tdata        (rd_tdata),
     .rd_tlast        (rd_tlast),

@@ -4,6 +4,7 @@ module qex_checker (
   input  logic         core_reset,
   input  logic         clearing,
   input  logic         started,
+  input  logic [1:0]   dealloc_read,   // ctl_clk register, single core cycle path
 
   // READ DATA
   input  logic         rd_tvalid,
@@ -340,8 +341,26 @@ module qex_checker (
     end
   end
 
+  // DEALLOCATED READ-BACK
+  // Loaded as an LBA's first beat enters the beat stage. The compare and the
+  // outcome read only that stage's beat, so one value holds for the whole
+  // LBA, and a CHECK write or control reset never mixes two in one LBA.
+  logic dealloc_ones;       // DEALLOC_READ 1: all bytes FFh
+  logic dealloc_unchecked;  // DEALLOC_READ 2 or 3: not compared
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      dealloc_ones      <= 1'b0;
+      dealloc_unchecked <= 1'b0;
+    end else if (beat_pop & (cur_beat == 5'd0)) begin
+      dealloc_ones      <= dealloc_read == 2'd1;
+      dealloc_unchecked <= dealloc_read[1];
+    end
+  end
+
   // COMPARE
   logic         x_zero;
+  logic         x_ones;
   logic         beat_bad;
   logic         fail_seen;
   logic [4:0]   fail_beat;
@@ -350,7 +369,8 @@ module qex_checker (
   logic [4:0]   lba_fail_beat;
 
   assign x_zero        = x_state == SIG_DEALLOCATED;
-  assign beat_bad      = |(x_data ^ x_expected);
+  assign x_ones        = x_zero & dealloc_ones;
+  assign beat_bad      = x_ones ? ~&x_data : |(x_data ^ x_expected);
   assign lba_end       = x_valid & x_last;
   assign lba_fail      = fail_seen | beat_bad;
   assign lba_fail_beat = fail_seen ? fail_beat : x_beat;
@@ -377,6 +397,7 @@ module qex_checker (
   logic lba_unexpected;
   logic lba_judged;
   logic lba_unwritten;
+  logic lba_unchecked;
   logic lba_compared;
   logic lba_bad;
 
@@ -384,8 +405,9 @@ module qex_checker (
   assign lba_expected   = lba_end & started & rd_live[x_cid] & x_table_ok;
   assign lba_unexpected = lba_end & started & ~(rd_live[x_cid] & x_table_ok);
   assign lba_judged     = lba_expected & ~x_raced;
-  assign lba_unwritten  = lba_judged & (x_state == SIG_UNWRITTEN);
-  assign lba_compared   = lba_judged & (x_state != SIG_UNWRITTEN);
+  assign lba_unchecked  = (x_state == SIG_UNWRITTEN) | (x_zero & dealloc_unchecked);
+  assign lba_unwritten  = lba_judged & lba_unchecked;
+  assign lba_compared   = lba_judged & ~lba_unchecked;
   assign lba_bad        = lba_compared & lba_fail;
 
   always_ff @(posedge clk) begin
@@ -449,6 +471,9 @@ module qex_checker (
       reset_acted <= 1'b1;
     end
   end
+
+  a_dealloc_held: assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || !$sampled(reset_acted))
+                                   !(beat_pop & (cur_beat == 5'd0)) |=> $stable(dealloc_ones) && $stable(dealloc_unchecked));
 
   a_pointers_one_hot: assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || !$sampled(reset_acted))
                                        $onehot(fifo_write_ptr) && $onehot(fifo_read_ptr) |=> $onehot(fifo_write_ptr) && $onehot(fifo_read_ptr));

@@ -40,6 +40,7 @@ module qex_regs (
   output logic [15:0] cfg_timeout,
   output logic [63:0] cfg_lba_base,
   output logic [63:0] cfg_data_base,
+  output logic [1:0]  cfg_dealloc_read,
 
   // COMMANDS, ONE CORE CYCLE EACH
   output logic        cmd_start,
@@ -103,8 +104,9 @@ module qex_regs (
   localparam logic [11:0] ADDR_ERRLOG_LEVEL    = 12'h048;
   localparam logic [11:0] ADDR_ERRLOG_LO       = 12'h04C;
   localparam logic [11:0] ADDR_ERRLOG_HI       = 12'h050;
+  localparam logic [11:0] ADDR_CHECK           = 12'h054;
 
-  localparam logic [4:0]  LAST_REGISTER = 5'd20;   // ERRLOG_HI at 0x050
+  localparam logic [4:0]  LAST_REGISTER = 5'd21;   // CHECK at 0x054
   localparam logic [4:0]  LAST_COUNTER  = 5'd16;   // LBAS_UNEXPECTED at 0x0C0
   localparam int          COUNTERS      = 17;
   localparam int          DISCARDED     = 13;
@@ -113,11 +115,13 @@ module qex_regs (
   localparam logic [1:0]  OKAY     = 2'b00;
   localparam logic [1:0]  SLVERR   = 2'b10;
 
-  // Listed offsets: 0x000 to 0x050 and 0x080 to 0x0C0, word aligned
-  function automatic logic listed(input logic [11:0] address);
+  // Listed offsets: 0x000 to 0x054 and 0x080 to 0x0C0, word aligned. The
+  // read multiplexer keeps its decode up to 0x050, and CHECK is selected
+  // apart, so that the multiplexer's logic stays as it was.
+  function automatic logic listed(input logic [11:0] address, input logic [4:0] last);
     logic low_block;
     logic counter_block;
-    low_block     = !address[7] && (address[6:2] <= LAST_REGISTER);
+    low_block     = !address[7] && (address[6:2] <= last);
     counter_block = address[7] && (address[6:2] <= LAST_COUNTER);
     return (address[11:8] == 4'h0) && (address[1:0] == 2'b00) && (low_block || counter_block);
   endfunction
@@ -169,7 +173,7 @@ module qex_regs (
       write_strobes <= s_axil_wstrb;
     end
     if (write_go) begin
-      write_response <= listed(write_address) ? OKAY : SLVERR;
+      write_response <= listed(write_address, LAST_REGISTER) ? OKAY : SLVERR;
     end
   end
 
@@ -181,10 +185,14 @@ module qex_regs (
   logic [1:0]  read_response;
   logic        read_go;
   logic        read_listed;
+  logic        read_multiplexed;
+  logic        read_check;
   logic [31:0] read_word;
 
   assign read_go     = !ar_ready_q && !r_valid_q;
-  assign read_listed = listed(read_address);
+  assign read_listed      = listed(read_address, LAST_REGISTER);
+  assign read_multiplexed = listed(read_address, LAST_REGISTER - 5'd1);
+  assign read_check       = read_address == ADDR_CHECK;
 
   always_ff @(posedge ctl_clk) begin
     if (ctl_reset) begin
@@ -212,7 +220,7 @@ module qex_regs (
       read_address <= s_axil_araddr;
     end
     if (read_go) begin
-      read_data     <= read_listed ? read_word : '0;
+      read_data     <= read_check ? {30'b0, cfg_dealloc_read} : (read_multiplexed ? read_word : '0);
       read_response <= read_listed ? OKAY : SLVERR;
     end
   end
@@ -253,6 +261,7 @@ module qex_regs (
       cfg_lba_base        <= '0;
       cfg_data_base       <= '0;
       irq_enable          <= '0;
+      cfg_dealloc_read    <= '0;
     end else if (write_go) begin
       case (write_address)
         ADDR_SEED:            cfg_seed <= new_bits | (cfg_seed & kept_bits);
@@ -268,6 +277,7 @@ module qex_regs (
         ADDR_DATA_BASE_LO:    cfg_data_base[31:0] <= new_bits | (cfg_data_base[31:0] & kept_bits);
         ADDR_DATA_BASE_HI:    cfg_data_base[63:32] <= new_bits | (cfg_data_base[63:32] & kept_bits);
         ADDR_IRQ_ENABLE:      irq_enable <= new_bits[2:0] | (irq_enable & kept_bits[2:0]);
+        ADDR_CHECK:           cfg_dealloc_read <= new_bits[1:0] | (cfg_dealloc_read & kept_bits[1:0]);
         default:              ;
       endcase
     end

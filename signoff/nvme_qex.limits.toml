@@ -10,6 +10,8 @@ top_layer = "M7"
 top_supply_layer = "M7"
 
 [power]
+# Static drop at the slow corner, where the specification sets its targets.
+corner = "SS"
 macro_mw.fakeram_256x64 = 1.5
 
 # CLOCKS

@@ -39,6 +39,7 @@ package qex_tb_pkg;
   localparam logic [11:0] REG_ERRLOG_LEVEL    = 12'h048;
   localparam logic [11:0] REG_ERRLOG_LO       = 12'h04C;
   localparam logic [11:0] REG_ERRLOG_HI       = 12'h050;
+  localparam logic [11:0] REG_CHECK           = 12'h054;
   localparam logic [11:0] REG_COUNTERS        = 12'h080;
 
   localparam int NUM_COUNTERS = 17;
@@ -110,6 +111,7 @@ package qex_tb_pkg;
   localparam int OUT_ZERO      = 1;
   localparam int OUT_RACED     = 2;
   localparam int OUT_UNWRITTEN = 3;
+  localparam int OUT_ONES      = 4;
 
   // ERROR CODES
   localparam int ERR_DATA_MISMATCH = 1;
@@ -181,12 +183,21 @@ package qex_tb_pkg;
     return (to - from) & (VERSIONS - 1);
   endfunction
 
+  // A deallocated LBA under CHECK.DEALLOC_READ
+  function automatic int dealloc_outcome(input int dealloc_read);
+    case (dealloc_read & 3)
+      0:       return OUT_ZERO;
+      1:       return OUT_ONES;
+      default: return OUT_UNWRITTEN;
+    endcase
+  endfunction
+
   // Outcome of one read LBA from the shadow signature, the read's version,
   // the version counter and the tracker's answer. The version test applies in
   // every state, an unwritten LBA included.
   function automatic int read_outcome(input int state, input int shadow_version,
                                       input int read_version, input int counter,
-                                      input bit tracker_hit);
+                                      input bit tracker_hit, input int dealloc_read = 0);
     if (tracker_hit) begin
       return OUT_RACED;
     end
@@ -195,7 +206,7 @@ package qex_tb_pkg;
     end
     case (state)
       SIG_WRITTEN:     return OUT_COMPARE;
-      SIG_DEALLOCATED: return OUT_ZERO;
+      SIG_DEALLOCATED: return dealloc_outcome(dealloc_read);
       default:         return OUT_UNWRITTEN;
     endcase
   endfunction

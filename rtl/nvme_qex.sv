@@ -380,6 +380,7 @@ module nvme_qex #(
   // COMMAND TABLE
   qex_cmdtab u_cmdtab (
     .clk        (clk),
+    .scan_en    (scan_en),
     .core_reset (core_reset),
     .p0_req     (ct0_req),
     .p0_addr    (ct0_addr),
@@ -403,6 +404,7 @@ module nvme_qex #(
   // SHADOW MEMORY
   qex_shadow u_shadow (
     .clk         (clk),
+    .scan_en     (scan_en),
     .core_reset  (core_reset),
     .clearing    (clearing),
     .up_valid    (up_valid),

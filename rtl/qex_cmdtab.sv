@@ -1,6 +1,7 @@
 // Command table: one SRAM indexed by command ID, shared by four requesters.
 module qex_cmdtab (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        core_reset,
 
   // PORT 0, COMPLETION, READ
@@ -56,12 +57,13 @@ module qex_cmdtab (
   end
 
   qex_sram u_table (
-    .clk   (clk),
-    .ce    (table_ce),
-    .we    (p3_gnt),
-    .addr  (table_addr),
-    .wdata (p3_wdata),
-    .rdata (table_rdata)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (table_ce),
+    .we          (p3_gnt),
+    .addr        (table_addr),
+    .wdata       (p3_wdata),
+    .rdata       (table_rdata)
   );
 
   // READ RETURN

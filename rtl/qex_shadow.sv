@@ -1,6 +1,7 @@
 // Shadow memory: eight banks of LBA signatures with a completion update port and a checker read port.
 module qex_shadow (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        core_reset,
   output logic        clearing,
 
@@ -171,12 +172,13 @@ module qex_shadow (
     end
 
     qex_sram u_bank (
-      .clk   (clk),
-      .ce    (ce),
-      .we    (we),
-      .addr  (addr),
-      .wdata (wdata),
-      .rdata (bank_rdata[bank])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .ce          (ce),
+      .we          (we),
+      .addr        (addr),
+      .wdata       (wdata),
+      .rdata       (bank_rdata[bank])
     );
 
     // merge in B

@@ -39,13 +39,10 @@ signoff-1g:
 handoff-1g:
 	@$(GRADE_MAKE) handoff
 
-# The grade's views and their checks, and its abstract's pins against
-# release 1.2's, so that either grade drops into the same place.
-handoff-check-1g: $(HANDOFF_DIR)/$(DESIGN).lef
-	@$(GRADE_MAKE) handoff-check; echo $$? > $(GRADE_DIR)/handoff-check.status
-	@$(call show_run,$(PYTHON) scripts/compare_lef_pins.py --lef $(GRADE_DIR)/handoff/$(DESIGN).lef \
-	  --against $(HANDOFF_DIR)/$(DESIGN).lef --macro $(DESIGN),$(GRADE_DIR)/handoff/check/lef-pins.log)
-	@test "$$(cat $(GRADE_DIR)/handoff-check.status)" = 0
+# The grade's views and their checks, its abstract's pins against release
+# 1.2's among them.
+handoff-check-1g:
+	@$(GRADE_MAKE) handoff-check
 
 # CI runs the grade through global placement: the flow's own checks of the
 # placed design (no unconstrained endpoint, no constraint that matches

@@ -1,13 +1,19 @@
 #!/usr/bin/env python3
 """Group the worst setup endpoints that scripts/worst_paths.tcl wrote by
 class: the register (or port) group at each end, with bit indices and the
-synthesis suffix taken off. Prints one row per class, worst first."""
+synthesis suffix taken off. The enables of the SRAM clock gates form one
+class of their own. Prints one row per class, worst first."""
 import argparse
 import re
 import sys
 
 
+SRAM_GATE_ENABLE = re.compile(r"\.u_clock_gate\.u_cell/ENA$")
+
+
 def group(pin):
+    if SRAM_GATE_ENABLE.search(pin):
+        return "SRAM clock-gate enables"
     name = pin.rsplit("/", 1)[0] if "/" in pin else pin
     name = re.sub(r"\$.*$", "", name)          # synthesis suffix
     name = re.sub(r"\[\d+\]", "[]", name)       # bit and entry indices
@@ -25,6 +31,7 @@ def main():
 
     header = None
     classes = {}
+    seen = set()
     with open(args.tsv) as table:
         for line in table:
             if line.startswith("#"):
@@ -37,8 +44,13 @@ def main():
             if len(fields) != len(header):
                 sys.exit(f"path classes: unparsed line in {args.tsv}: {line.rstrip()}")
             row = dict(zip(header, fields))
+            if row["endpoint"] in seen:
+                continue
+            seen.add(row["endpoint"])
             slack = float(row["slack_ps"])
-            key = (group(row["startpoint"]), group(row["endpoint"]))
+            end = group(row["endpoint"])
+            start = "any" if end == "SRAM clock-gate enables" else group(row["startpoint"])
+            key = (start, end)
             entry = classes.setdefault(key, {"worst": slack, "count": 0, "below": 0,
                                              "negative": 0, "cells": 0})
             entry["worst"] = min(entry["worst"], slack)

@@ -38,5 +38,29 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count $::env(PAT
     [get_property $path_end arrival] $cells]
   incr count
 }
+
+# SRAM CLOCK-GATE ENABLES
+# The enable of the gate in front of each SRAM, whatever its slack.
+set gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set gate [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+  set enable [get_pins [string map {[ \\[ ] \\]} [$gate getName]]/ENA]
+  foreach path_end [find_timing_paths -path_delay max -to $enable -endpoint_path_count 1] {
+    set cells 0
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+        incr cells
+      }
+    }
+    puts $out [format "%s\t%s\t%.1f\t%.1f\t%d" [get_full_name [get_property $path_end endpoint]] \
+      [get_full_name [get_property $path_end startpoint]] [get_property $path_end slack] \
+      [get_property $path_end arrival] $cells]
+    incr gates
+  }
+}
 close $out
-puts "WORST PATHS $count endpoints written to $::env(OUT_TSV)"
+puts "WORST PATHS $count endpoints and $gates SRAM clock-gate enables written to $::env(OUT_TSV)"

@@ -196,7 +196,7 @@ checks-fail-demo: $(TECH_LEF)
 	  --macro-lefs $(MACRO_LEFS) --top-layer $(ABSTRACT_TOP_LAYER) --forbidden $(ABOVE_TOP_LAYERS),bus wd_tdata is out of bit order)
 	$(call expect_failure,handoff-lef-pins,$(PYTHON) $(BAD_INPUTS)/swap_pin_places.py $(HANDOFF_DIR)/$(DESIGN).lef \
 	  $(DEMO_DIR)/pins_swapped.lef 'wd_tdata[7]' 'wd_tdata[8]' && $(PYTHON) scripts/compare_lef_pins.py \
-	  --lef $(DEMO_DIR)/pins_swapped.lef --against $(HANDOFF_DIR)/$(DESIGN).lef --macro $(DESIGN),lef pins: FAIL)
+	  --lef $(DEMO_DIR)/pins_swapped.lef --against $(RELEASE_PINS) --macro $(DESIGN),lef pins: FAIL)
 	$(call expect_failure,handoff-netlist,$(call prove_netlist,$(HANDOFF_NETLIST),$(DEMO_DIR)/equivalence,$(BAD_INPUTS)/and_gate_as_or.sed),netlist: FAIL)
 	$(call expect_failure,handoff-sdc,CHECK_NETLIST=$(HANDOFF_NETLIST) CHECK_SDC=$(BAD_INPUTS)/unmatched_port.sdc \
 	  CHECK_LIBS="$(SLOW_LIBS)" LAYOUT_LEFS="$(LAYOUT_LEFS)" $(call run_layout_script,scripts/check_sdc_view.tcl),SDC VIEW FAIL)
@@ -277,7 +277,7 @@ MODEL_OPTIMISM_LIMIT_PS   := 2
 MODEL_PESSIMISM_LIMIT_PS  := 10
 HANDOFF_LIBERTY_CHECKS := $(HANDOFF_CORNERS:%=handoff-check-liberty-%)
 HANDOFF_SDC_CHECKS     := $(HANDOFF_MODES:%=handoff-check-sdc-%)
-HANDOFF_CHECKS := handoff-check-abstract handoff-check-netlist $(HANDOFF_SDC_CHECKS) $(HANDOFF_LIBERTY_CHECKS)
+HANDOFF_CHECKS := handoff-check-abstract handoff-check-lef-pins handoff-check-netlist $(HANDOFF_SDC_CHECKS) $(HANDOFF_LIBERTY_CHECKS)
 
 .PHONY: handoff-check handoff-check-manifest handoff-equivalence $(HANDOFF_CHECKS)
 
@@ -300,6 +300,17 @@ handoff-check-abstract:
 	@$(call show_run,$(PYTHON) scripts/check_abstract.py --lef $(HANDOFF_DIR)/$(DESIGN).lef --def $(HANDOFF_DEF) \
 	  --macro $(DESIGN) --tech-lef $(TECH_LEF) --macro-lefs $(MACRO_LEFS) --top-layer $(ABSTRACT_TOP_LAYER) \
 	  --forbidden $(ABOVE_TOP_LAYERS),$(HANDOFF_CHECK_DIR)/$@.log)
+	@touch $(HANDOFF_CHECK_DIR)/$@.pass
+
+# PINS OF RELEASE 1.2
+# Every grade and revision keeps release 1.2's pins, shapes and pin order,
+# so that chip integration can place any of them. The table was written
+# from release 1.2's abstract by the same script.
+RELEASE_PINS := tests/cases/release_1_2_pins.tsv
+
+handoff-check-lef-pins:
+	@$(call show_run,$(PYTHON) scripts/compare_lef_pins.py --lef $(HANDOFF_DIR)/$(DESIGN).lef --against $(RELEASE_PINS) \
+	  --macro $(DESIGN),$(HANDOFF_CHECK_DIR)/$@.log)
 	@touch $(HANDOFF_CHECK_DIR)/$@.pass
 
 # NETLIST

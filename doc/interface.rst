@@ -515,3 +515,20 @@ With enough commands in flight, the block sustains one fetch answer of 32
 beats per 32 cycles on ``wd_`` and takes one beat per cycle on ``rd_``, so
 16 bytes per cycle each way, while fewer writes and deallocates are
 outstanding than tracker entries (32).
+
+SRAMs and scan shift
+--------------------
+
+The block holds nine 256x64 single-port SRAMs: the command table and the
+eight shadow banks. Each SRAM is clocked through a clock gate of its own,
+which passes a core clock edge only in a cycle in which the SRAM's chip
+enable is asserted, so an idle SRAM sees no edge and draws no clock power.
+Read data are valid only in the core cycle after an enabled edge, and the
+block uses them in no other cycle.
+
+In scan shift (``scan_en`` high) every clock gate is open, the SRAMs' own
+included. The SRAMs then see every shift edge with chip and write enables
+that follow the shifting flops, so their contents are undefined after scan
+shift. Both resets must be asserted for their minimum length after scan
+shift and before functional use. The core reset clears the shadow memory, as
+it does after power-up.

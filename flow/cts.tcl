@@ -62,15 +62,17 @@ foreach bterm [$block getBTerms] {
 detailed_placement
 puts "PORTS $port_buffers ports buffered"
 
-# SRAM CLOCK PINS
-# The tree builder gives macros a tree of their own, clocked far ahead of the
-# registers. The SRAM clock pins therefore leave the clock net while the tree
-# is built, and join the register tree afterwards.
-set srams {}
+# SRAM CLOCK GATES
+# Each SRAM's clock passes a clock gate of its own. The tree builder gives
+# macros and the gates in front of them a tree of their own, clocked far
+# ahead of the registers. The gates therefore leave the clock net while the
+# tree is built, and join the register tree afterwards.
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $sram_master} {
-    lappend srams $inst
-    [$inst findITerm $sram_clock_pin] disconnect
+    set gate [[[[$inst findITerm $sram_clock_pin] getNet] getFirstOutput] getInst]
+    lappend sram_gates [list $inst $gate]
+    [$gate findITerm $gate_clock_pin] disconnect
   }
 }
 
@@ -114,12 +116,15 @@ foreach net $ungated_nets {
 }
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM gets a buffer of its own beside its clock pin, driven from the
-# net above the nearest ungated leaf buffer, so that it sits at the depth of
-# the registers around it.
-foreach inst $srams {
-  set pin [$inst findITerm $sram_clock_pin]
-  lassign [$pin getAvgXY] found pin_x pin_y
+# Each SRAM's gate stands beside the SRAM's clock pin and is driven from the
+# net above the nearest ungated leaf buffer, so that the SRAM sits at the
+# depth of the registers around it. The RTL's gate drives the macro's 25 fF
+# clock pin in about 80 ps at SS, which put the command table's clock at
+# 332 ps of the 350 ps allowed, so the gate takes a stronger size here.
+set db [ord::get_db]
+foreach pair $sram_gates {
+  lassign $pair inst gate
+  lassign [[$inst findITerm $sram_clock_pin] getAvgXY] found pin_x pin_y
   set nearest ""
   set best_distance Inf
   foreach buffer $leaf_buffers {
@@ -130,17 +135,12 @@ foreach inst $srams {
       set nearest $buffer
     }
   }
-  set master [$nearest getMaster]
-  set name [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]clock
-  set buffer [odb::dbInst_create $block $master ${name}_buffer]
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  $buffer setLocation [expr {$pin_x - [$master getWidth] / 2}] [expr {$pin_y - [$master getHeight] / 2}]
-  $buffer setPlacementStatus PLACED
-  puts [format "SRAM %s hangs on %s beside %s, %.1f um away" [$inst getName] \
+  set master [$db findMaster $sram_gate_cell]
+  $gate swapMaster $master
+  [$gate findITerm $gate_clock_pin] connect [[$nearest findITerm A] getNet]
+  $gate setLocation [expr {$pin_x - [$master getWidth] / 2}] [expr {$pin_y - [$master getHeight] / 2}]
+  $gate setPlacementStatus PLACED
+  puts [format "SRAM %s: gate %s hangs on %s beside %s, %.1f um away" [$inst getName] [$gate getName] \
     [[[$nearest findITerm A] getNet] getName] [$nearest getName] [expr {double($best_distance) / $dbu}]]
 }
 global_connect

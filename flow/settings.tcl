@@ -121,6 +121,8 @@ set clock_trunk_layers M6-M7
 set clock_trunk_rule clock_trunk      ;# double spacing
 set clock_max_skew 30                 ;# ps
 set sram_clock_pin clk
+set gate_clock_pin CLK
+set sram_gate_cell ICGx5_ASAP7_75t_L    ;# about 50 ps into an SRAM clock pin at SS
 set core_insertion_limit 350          ;# ps, at SS
 set control_insertion_limit 420
 # Setup repair works on every path under 110 ps of slack. Without it the

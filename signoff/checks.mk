@@ -37,7 +37,7 @@ SLEW_MODES            := func scan_shift
 SLEW_CORNERS          := SS TT FF
 
 OWN_CHECKS := check-slvt check-insertion-delay check-clock-slew check-track-share \
-              check-floorplan check-gds-layers check-scan-shift check-reset-x
+              check-floorplan check-gds-layers check-scan-shift check-reset-x check-sram-gates
 
 .PHONY: signoff signoff-level own-checks $(OWN_CHECKS) checks-fail-demo handoff
 
@@ -134,6 +134,16 @@ check-scan-shift: $(FINAL_NETLIST)
 	@grep -q '^scan shift: PASS' $(CHECKS_DIR)/$@.log
 	@touch $(CHECKS_DIR)/$@.pass
 
+# SRAM CLOCK GATES
+# In the final netlist, each SRAM's clock comes from a gate of its own, enabled
+# by the SRAM's chip enable and opened by scan_en.
+SRAM_COUNT := 9
+
+check-sram-gates: $(FINAL_NETLIST)
+	@$(call show_run,$(PYTHON) scripts/check_sram_gates.py --netlist $(FINAL_NETLIST) --module $(DESIGN) \
+	  --macro fakeram_256x64 --scan-enable scan_en --count $(SRAM_COUNT),$(CHECKS_DIR)/$@.log)
+	@touch $(CHECKS_DIR)/$@.pass
+
 # FOUR-STATE RESET
 RESET_MODELS := tb/models/fakeram_256x64.sv tb/models/ICGx2_ASAP7_75t_L.sv
 CHECK_RTL_FILES ?= $(RTL_FILES)
@@ -186,6 +196,9 @@ checks-fail-demo: $(TECH_LEF)
 	  --map $(DEMO_DIR)/scan_chain_map.sv --models $(DEMO_DIR)/cells.v -- $(SLOW_LIBS) && \
 	  $(call simulate_netlist,scan_shift_tb,$(DEMO_DIR)/scan_chain_map.sv $(DEMO_DIR)/cells.v \
 	  $(BAD_INPUTS)/scan_enable_tied_low.v scripts/scan_shift_tb.sv),chains do not return the pattern)
+	$(call expect_failure,sram-gates,sed -f $(BAD_INPUTS)/sram_gate_open.sed $(FINAL_NETLIST) > $(DEMO_DIR)/sram_gate_open.v && \
+	  $(PYTHON) scripts/check_sram_gates.py --netlist $(DEMO_DIR)/sram_gate_open.v --module $(DESIGN) \
+	  --macro fakeram_256x64 --scan-enable scan_en --count $(SRAM_COUNT),is enabled by 1.b1)
 	$(call expect_failure,reset-x,$(call simulate_rtl,reset_x_tb,$(BAD_INPUTS)/reset_unknown_irq.sv scripts/reset_x_tb.sv),outputs open or unknown)
 	$(call expect_failure,handoff-abstract,$(PYTHON) scripts/check_abstract.py --lef $(BAD_INPUTS)/crowded_block.lef \
 	  --def $(BAD_BLOCK) --macro crowded_block --tech-lef $(TECH_LEF) --top-layer $(ABSTRACT_TOP_LAYER) \

@@ -18,3 +18,19 @@ sdc = ["constraints/nvme_qex_func.sdc"]
 name = "scan_shift"
 sdc = ["constraints/nvme_qex_scan_shift.sdc"]
 
+
+# HOLD
+# At least 5 ps of hold at FF in both modes.
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_scan_shift_FF_ns"
+min = 0.005
+
+# POWER
+# Power at SS on the workload run, at most the plan's estimate plus 10%.
+[[goal]]
+figure = "power_mw"
+max = 28.55

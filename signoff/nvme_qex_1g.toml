@@ -19,7 +19,7 @@ name = "scan_shift"
 sdc = ["constraints/nvme_qex_1g_scan_shift.sdc"]
 
 # HOLD
-# At least 5 ps of hold at FF in both modes, as in releases 1.2 and 1.3.
+# At least 5 ps of hold at FF in both modes.
 [[goal]]
 figure = "hold_slack_func_FF_ns"
 min = 0.005
@@ -27,3 +27,9 @@ min = 0.005
 [[goal]]
 figure = "hold_slack_scan_shift_FF_ns"
 min = 0.005
+
+# POWER
+# Power at SS on the workload run, at most the plan's estimate plus 10%.
+[[goal]]
+figure = "power_mw"
+max = 30.23

@@ -12,8 +12,11 @@ release 1.3 (the CHECK register), by a reviewer who saw only the changed
 sections of the interface specification and the ECO method, before the RTL
 patch was written. Cases 36 to 49 come from the review of the plan's
 section on the 1 GHz speed grade, by a reviewer who saw only the
-requirements and that section, before the grade was laid out. The last
-column names the bench run, model check or flow run in this repository
+requirements and that section, before the grade was laid out. Cases 50
+and 51 come from the review of revision B's plan, and cases 52 to 59 from a
+second reviewer who saw only the requirements and the plan's section on
+revision B, after the placed trials and before the spare cells were laid
+out. The last column names the bench run, model check or flow run in this repository
 that covers the case.
 
 .. list-table::
@@ -507,3 +510,91 @@ that covers the case.
      - low
      - Corrected.
      - plan (Speed grade at 1 GHz)
+   * - 50
+     - Behind the gate an idle bank gets no clock edge, so its read data
+       stay valid instead of unknown, and logic that takes them a cycle
+       late passes. A copy whose gate enable is tied high is release 1.3's
+       clocking, passes the bench and gives back up to 2.69 mW a bank.
+     - medium
+     - The wrapper turns its read data unknown outside the cycle after an
+       enabled edge and asserts that the macro's clock rises only with the
+       chip enable or the scan enable high. Each SRAM's enabled share is
+       counted on the workload run and held to the plan's table.
+     - ``make sram-checks-fail`` (gate tied open, late read, wrong share
+       table); ``make sram-shares``; sign-off ``power`` (run 22)
+   * - 51
+     - A spare flop outside the chains with only D, clock and output can
+       only add unscanned state: no metal change gives it SI and SE, and
+       the shift simulation walks only the chains.
+     - medium
+     - Spare flops are the chains' own scan flop, with D, SI, SE and clock
+       tied through the cluster's tie cell. A change that uses one stitches
+       it into the nearest of the shortest chains and runs the shift
+       simulation again.
+     - spare report of the place stage; ``check-scan-shift`` and
+       ``check-floorplan`` (run 22)
+   * - 52
+     - The drop is judged with each SRAM at 1.5 mW plus its view's power,
+       not at the specification's 1.5 mW alone.
+     - high
+     - Not changed. Sign-off adds the specification's 1.5 mW to the view's
+       own power, which is the harder case. After gating a bank carries
+       1.67 mW, within 0.18 mW of the specification's figure.
+     - sign-off ``ir`` at SS (run 22)
+   * - 53
+     - The plan's drop range of 1.4% to 2.0% is no bound: with the cells
+       nearly unchanged, a point where the banks carry less than a fifth of
+       the drop (a third at 1 GHz) still breaks 3%.
+     - high
+     - The plan gives the range as 0.39 to 1.03 of the old drop and lets
+       the first layout of each grade decide before the grid is changed.
+     - sign-off ``ir`` at SS (run 21): 1.36% and 1.45% at 875 MHz
+   * - 54
+     - No check sees a gate left open in the netlist. The chip enable still
+       blocks every access, so the ports, the bench, equivalence and the
+       share table all pass, and only power rises.
+     - medium
+     - ``check-sram-gates`` traces each SRAM's clock pin in the final
+       netlist to a gate of its own, enabled by that SRAM's chip enable and
+       opened by ``scan_en``.
+     - ``check-sram-gates``; its bad input in ``checks-fail-demo``
+   * - 55
+     - Unknown read data in a four-state simulator can take the else branch
+       of a compare, so a late capture may log no error.
+     - medium
+     - Not changed in the RTL. The bench runs in Verilator, where an
+       assigned unknown becomes a fixed random value for the run
+       (``--x-assign unique``), so a late capture reads a wrong word. The
+       late-read copy fails the bench. A four-state run of the same copy is
+       not made, and stays listed.
+     - ``make sram-checks-fail``; README, open items
+   * - 56
+     - The power workload's activity would rest on unknown read data.
+     - medium
+     - Not changed. Sign-off takes the activity from the final netlist,
+       which holds no unknown select (synthesis drops it), so the power
+       figures do not rest on it.
+     - sign-off ``power`` (run 22)
+   * - 57
+     - Spare flops outside the chains break full scan, and spare cells
+       serve no function.
+     - medium
+     - Not changed. Revision B asks for spares for metal-only changes after
+       release. They are counted apart, outside the chains until used, and
+       the shift simulation lists them.
+     - ``check-scan-shift``; ``make cell-count`` (run 22)
+   * - 58
+     - Nothing checks that a later metal-only change leaves the base layers
+       alone.
+     - medium
+     - A metal-only change is an ECO with a sign-off configuration of its
+       own, whose ``[frozen]`` table keeps ``base_layers`` (the same cells
+       in the same places) and lists the spares it uses.
+     - the ECO's own configuration, when one is made
+   * - 59
+     - "The nearest chain that is one flop short" has no answer when every
+       chain has the same length.
+     - low
+     - The plan now takes the nearest of the shortest chains, any chain
+       where all are equal.
+     - plan (Revision B)

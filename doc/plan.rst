@@ -364,3 +364,112 @@ with more fast cells whose clock-to-output at FF is shorter, and every SRAM
 input needs about 50 ps of hold. Hold is closed again with the margins of
 the 875 MHz grade (6 ps in layout, 7 ps in the sign-off ECO, at least 5 ps
 at sign-off at FF in both modes), and its hold cells are counted.
+
+Revision B (release 2.0)
+------------------------
+
+Revision B is the next RTL revision of both grades. Release 1.3's function
+(CHECK.DEALLOC_READ) is now part of the RTL, the interface specification and
+the model, and the ECO's patches are gone. Ports, pins and pin order, the
+outline, the macro plan, the bumps, the modes, the clocks and the 16 chains
+stay those of release 1.2, and both grades are laid out again from
+synthesis. Three things change:
+
+* each SRAM's clock passes a clock gate of its own, enabled by the SRAM's
+  chip enable and opened by ``scan_en`` in shift, as every other gate;
+* spare cells are placed and fixed for later metal-only changes;
+* sign-off judges power and static drop at SS, 0.63 V and 100 C, where the
+  specification sets its targets.
+
+SRAM clock power. The SRAM's typical view charges 1.345 pJ on each edge of
+its clock pin whether ``ce_in`` is high or not, so an ungated bank costs
+2 x 1.345 pJ x f: 2.354 mW at 875 MHz and 2.690 mW at 1 GHz, 21.2 and 24.2 mW
+for the nine SRAMs. The SRAM clocks are the one clock load that the clock
+gates that synthesis infers do not reach. Behind its own gate a bank is
+clocked only in the cycles in which its enable is high, and saves
+2 x 1.345 pJ x f x (1 - d), where d is that share of the cycles on the
+workload run. The workload counts the same cycles at either grade, so d is
+the same at both. ``make sram-shares`` counts d in simulation, and fails
+where a run no longer gives the table's shares:
+
+.. csv-table:: Enabled share d of each SRAM on the workload run
+   :file: ../tests/cases/sram_enable_shares.tsv
+   :delim: tab
+   :header-rows: 1
+
+The shadow banks are enabled in under 2% of the cycles and the command table
+in 7.5%, so nearly all of the clock power goes: 20.69 mW at 875 MHz and
+23.64 mW at 1 GHz.
+
+Power at SS. The SRAM has a typical view only, so at SS sign-off takes that
+view's energy and leakage and the specification's 1.5 mW a bank, and the
+figures through it remain estimates. Release 1.3 and release 1.4 give
+46.64 and 51.12 mW at SS (run 20). The clock gates add nine cells, and the
+grades are synthesized again, which moves the cells' power by a few
+percent, so the estimate of revision B is the released figure less the
+saving:
+
+==============================  ==============  ==============
+figure, at SS                   875 MHz         1 GHz
+==============================  ==============  ==============
+released power (run 20)         46.64 mW        51.12 mW
+SRAM clock saving               -20.69 mW       -23.64 mW
+estimate                        25.95 mW        27.48 mW
+goal (estimate + 10%)           28.55 mW        30.23 mW
+a bank, before and after        3.99, 1.67 mW   4.32, 1.68 mW
+==============================  ==============  ==============
+
+Static drop at SS. At the lower supply the same current is a larger share,
+so the released layouts drop 3.17% on VDD and 3.38% on VSS at 875 MHz and
+3.44% and 3.67% at 1 GHz (run 20), against 3% on each rail. The worst
+points are the supply pins of shadow banks 1 and 3 in the east column,
+where the banks' current dominates. Sign-off adds the specification's
+1.5 mW a bank to the power of the SRAM's view, so each bank is loaded with
+3.99 or 4.32 mW in the released layouts and 1.67 or 1.68 mW after gating,
+always more than the 1.5 mW that the specification assumes.
+
+The grid is linear, so the drop at a point is the sum of each current's
+share, and each share scales with its own current: a shadow bank falls to
+0.42 of its power (0.39 at 1 GHz), the command table to 0.45, and the cells
+stay near 1.0. The new drop at the worst point therefore lies between 0.39
+and about 1.03 of the old one, depending on how much of it the banks carry.
+If the banks carry half of it, VSS falls to 3.38 x (0.5 x 0.42 + 0.5 x 1.03)
+= 2.45% and 3.67 x (0.5 x 0.39 + 0.5 x 1.03) = 2.60%. With no more than
+about a fifth (875 MHz) or a third (1 GHz) from the banks, the limit would
+still break. A point where the cells dominate and which dropped 2.91% or
+more before stays above 3% too. The ratios therefore decide nothing, and the
+first layout of each grade is measured before the grid is changed. Within
+20% of the tracks the grid can still add 1.1 points of M6 and 2.2 points of
+M7.
+
+Timing. A gate's enable is due at the gate's clock pin, which lies ahead of
+the macro's clock pin by the gate's delay, so the chip-enable paths of the
+crossbar and the command table lose that delay. ``make worst-paths`` lists
+the gates' enables as a class of their own. At placement they keep +432.5 ps
+at 875 MHz and +280.5 ps at 1 GHz (run 21), far from the worst class. Each gate stands
+beside its SRAM's clock pin and hangs on the register tree where the
+per-SRAM clock buffer stood before. The RTL's gate (ICGx2) drives the
+macro's 25 fF clock pin in about 80 ps at SS, which put the command table's
+clock at 332 ps against the 350 ps limit in the first layout (run 21), so the flow
+swaps each SRAM gate to ICGx5 (about 50 ps), and the latest sink is then
+302.8 ps.
+
+Read data. The SRAM's read data are valid in the cycle after an enabled edge
+only, as before. Behind the gate the macro gets no edge in an idle cycle and
+keeps its last word, so logic that took the word a cycle late would still
+pass the bench, and a gate that is wrongly open would show nowhere at the
+ports. The wrapper therefore turns the read data unknown outside the valid
+cycle and asserts that the macro's clock rises only with the chip enable or
+the scan enable high. Both are simulation-only, and synthesis drops the
+unknown select.
+
+Spare cells. About 0.5% of the cells are spares in clusters, for metal-only
+changes after release. A cluster holds inverters, two-input NAND and NOR, a
+multiplexer, an AND-OR, a buffer and one scan flop of the chains' own type,
+with every input tied through the cluster's tie cell and every output open.
+The clusters are spread so that every standard-cell region has one within
+about 25 um. They are placed and fixed after placement, are outside the
+chains, and are counted apart from the design's cells and from the starting
+utilization. A metal-only change that uses a spare flop stitches it into the
+nearest of the shortest chains (any chain, where all are equal), so that the
+chains stay within one flop, and runs the shift simulation again.

@@ -196,7 +196,7 @@ checks-fail-demo: $(TECH_LEF)
 	  --map $(DEMO_DIR)/scan_chain_map.sv --models $(DEMO_DIR)/cells.v -- $(SLOW_LIBS) && \
 	  $(call simulate_netlist,scan_shift_tb,$(DEMO_DIR)/scan_chain_map.sv $(DEMO_DIR)/cells.v \
 	  $(BAD_INPUTS)/scan_enable_tied_low.v scripts/scan_shift_tb.sv),chains do not return the pattern)
-	$(call expect_failure,sram-gates,sed -f $(BAD_INPUTS)/sram_gate_open.sed $(FINAL_NETLIST) > $(DEMO_DIR)/sram_gate_open.v && \
+	$(call expect_failure,sram-gates,sed -f $(BAD_INPUTS)/netlist_sram_gate_open.sed $(FINAL_NETLIST) > $(DEMO_DIR)/sram_gate_open.v && \
 	  $(PYTHON) scripts/check_sram_gates.py --netlist $(DEMO_DIR)/sram_gate_open.v --module $(DESIGN) \
 	  --macro fakeram_256x64 --scan-enable scan_en --count $(SRAM_COUNT),is enabled by 1.b1)
 	$(call expect_failure,reset-x,$(call simulate_rtl,reset_x_tb,$(BAD_INPUTS)/reset_unknown_irq.sv scripts/reset_x_tb.sv),outputs open or unknown)

@@ -76,25 +76,37 @@ unset_case_analysis [get_ports $scan_en_port]
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# SPARE CELLS
+source [file join [file dirname [info script]] spares.tcl]
 check_placement -verbose
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
 # REPORTS
+# Spares are counted apart, and the utilization is given without them.
 set core [$block getCoreArea]
 set cell_area 0.0
+set spare_area 0.0
 set cell_count 0
+set spare_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[string match $spare_prefix* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_count
+    continue
+  }
   set cell_area [expr {$cell_area + $area}]
   if {![$master isBlock] && ![string match TAPCELL* [$master getName]]} {
     incr cell_count
   }
 }
-puts [format "PLACED %d cells, utilization %.1f%%" $cell_count \
-  [expr {100.0 * $cell_area * $dbu * $dbu / [$core area]}]]
+puts [format "PLACED %d cells and %d spares, utilization %.1f%% (%.1f%% with spares)" $cell_count $spare_count \
+  [expr {100.0 * $cell_area * $dbu * $dbu / [$core area]}] \
+  [expr {100.0 * ($cell_area + $spare_area) * $dbu * $dbu / [$core area]}]]
 
 estimate_parasitics -placement
 set worst_slack [sta::worst_slack -max]

@@ -105,6 +105,26 @@ set scan_en_fanout 32
 set scan_en_buffer BUFx4_ASAP7_75t_L
 set setup_slack_target -57            ;# ps, at SS after placement
 
+# SPARE CELLS
+# The library has no 2:1 mux: the AO22 with one inverter on its select
+# stands in. The flop, the chains' own scan flop, is added to these, and
+# every cell takes the flop's threshold flavour.
+set spare_prefix spare_
+set spare_radius 25.0                 ;# um, from any standard-cell site to a cluster
+set spare_share {0.4 0.6}             ;# percent of the design's cells
+set spare_tie_cell TIELOx1
+set spare_gates {
+  inv_0   INVx1
+  inv_1   INVx1
+  inv_2   INVx2
+  nand2_0 NAND2x1
+  nand2_1 NAND2x1
+  nor2    NOR2x1
+  ao21    AO21x1
+  ao22    AO22x1
+  buf     BUFx2
+}
+
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M7

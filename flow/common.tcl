@@ -86,13 +86,23 @@ proc report_corner_slack {stage} {
   }
 }
 
+# Spares are counted apart. Every spare that the place stage made must still
+# be there and FIXED, since a repair or a legalizer that touched one would
+# leave a later metal-only change without it.
 proc report_cell_count {stage block} {
-  set counts [dict create cells 0 buffers 0 clock_buffers 0 slvt 0]
+  set counts [dict create cells 0 buffers 0 clock_buffers 0 slvt 0 spares 0 loose_spares 0]
   set area 0.0
   set dbu [$block getDbUnitsPerMicron]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
+    if {[string match $::spare_prefix* [$inst getName]]} {
+      dict incr counts spares
+      if {[$inst getPlacementStatus] ne "FIRM"} {
+        dict incr counts loose_spares
+      }
+      continue
+    }
     if {[$master isBlock] || [$master getType] ne "CORE"} {
       continue
     }
@@ -109,9 +119,20 @@ proc report_cell_count {stage block} {
       }
     }
   }
-  puts [format "CELLS %s: %d cells, %.1f um2, %d buffers of which %d on clocks, SLVT %.1f%%" $stage \
+  puts [format "CELLS %s: %d cells, %.1f um2, %d buffers of which %d on clocks, SLVT %.1f%%; %d spares" $stage \
     [dict get $counts cells] $area [dict get $counts buffers] [dict get $counts clock_buffers] \
-    [expr {100.0 * [dict get $counts slvt] / max(1, [dict get $counts cells])}]]
+    [expr {100.0 * [dict get $counts slvt] / max(1, [dict get $counts cells])}] [dict get $counts spares]]
+
+  set placed [odb::dbIntProperty_find $block spare_cells]
+  if {$placed eq "NULL"} {
+    error "the database holds no record of its spare cells"
+  }
+  if {[dict get $counts spares] != [$placed getValue]} {
+    error "[dict get $counts spares] spare cells left of the [$placed getValue] placed"
+  }
+  if {[dict get $counts loose_spares]} {
+    error "[dict get $counts loose_spares] spare cells are no longer FIXED"
+  }
 }
 
 # Clock arrival at every sink, clock port to pin, at the slow corner: flops,

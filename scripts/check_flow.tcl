@@ -29,6 +29,24 @@ foreach line [split $sdc_log "\n"] {
   }
 }
 
+# SPARE FLOPS
+# A spare flop's clock pin is tied low until a metal-only change uses the
+# flop, so the timer finds it unclocked. Such a pin is passed only where its
+# cell carries the spares' prefix and a tie cell drives it.
+source flow/settings.tcl
+
+proc tied_spare_pin {name} {
+  if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name] || ![string match $::spare_prefix* $inst_name]} {
+    return 0
+  }
+  set inst [$::block findInst $inst_name]
+  if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  expr {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]}
+}
+
 # UNCONSTRAINED ENDPOINTS
 # An input without a delay passes only where a set_max_delay bounds every
 # path from it, as for the asynchronous resets.
@@ -37,11 +55,18 @@ check_setup -verbose -no_input_delay -no_output_delay -unconstrained_endpoints -
 set setup_log [utl::redirectStringEnd]
 puts -nonewline $setup_log
 set section ""
+set spare_clock_pins 0
 foreach line [split $setup_log "\n"] {
   if {[regexp {^Warning: (.*)} $line -> title]} {
     set section $title
-    if {![string match "*input ports missing set_input_delay*" $title]} {
+    if {![string match "*input ports missing set_input_delay*" $title] && ![string match "*unclocked register*" $title]} {
       fail "check_setup: $title"
+    }
+  } elseif {[string match "*unclocked register*" $section] && [string trim $line] ne ""} {
+    if {[tied_spare_pin [string trim $line]]} {
+      incr spare_clock_pins
+    } else {
+      fail "register pin [string trim $line] has no clock"
     }
   } elseif {[string match "*input ports missing set_input_delay*" $section] && [string trim $line] ne ""} {
     set port [string trim $line]
@@ -50,6 +75,10 @@ foreach line [split $setup_log "\n"] {
       fail "input $port has neither an input delay nor a bound on every path"
     }
   }
+}
+
+if {$spare_clock_pins} {
+  puts "FLOW CHECK: $spare_clock_pins clock pins of spare flops are tied low, and so have no clock"
 }
 
 # MACROS

@@ -57,11 +57,11 @@ def lef_sizes(paths):
     return sizes
 
 
-def netlist_area(path, sizes):
+def netlist_area(path, sizes, spare_prefix):
     area = 0.0
     cells = 0
-    for master in re.findall(r"^\s*(\w+)\s+\\?\S+\s*\($", Path(path).read_text(), re.MULTILINE):
-        if master in sizes:
+    for master, name in re.findall(r"^\s*(\w+)\s+\\?(\S+)\s*\($", Path(path).read_text(), re.MULTILINE):
+        if master in sizes and not name.startswith(spare_prefix):
             width, height = sizes[master]
             area += width * height
             cells += 1
@@ -83,10 +83,12 @@ def read_def(path):
 
     section = lambda name: re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.MULTILINE | re.DOTALL)
     design["components"] = {}
-    for name, master, x, y, orient in re.findall(
-            r"^\s*- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)",
+    design["status"] = {}
+    for name, master, status, x, y, orient in re.findall(
+            r"^\s*- (\S+) (\S+)[^;]*?\+ (PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)",
             section("COMPONENTS").group(1), re.MULTILINE):
         design["components"][name] = (master, float(x) / units, float(y) / units, orient)
+        design["status"][name] = status
 
     design["pins"] = {}
     pins = section("PINS")
@@ -219,6 +221,7 @@ def check_chains(check, design, settings):
     port_net = {pin: net for net, pins in design["nets"].items() for inst, pin in pins if inst == "PIN"}
 
     scan_flops = {name for name, master in masters.items() if master.startswith("SDFH")}
+    spare_flops = {name for name in scan_flops if name.startswith(settings["spare_prefix"])}
     non_scan = {name: master for name, master in masters.items()
                 if re.match(r"(DFF|DHL|DLL)", master) and not master.startswith("DFFASRHQN")}
     check.expect(not non_scan, f"{len(non_scan)} flops without scan that are not reset synchronizers, such as "
@@ -258,10 +261,25 @@ def check_chains(check, design, settings):
             net = net_of.get((inst, "QN"))
         check.expect(kind == "end", f"chain {chain} does not reach {end}")
         lengths.append(length)
-    check.expect(visited == scan_flops, f"{len(scan_flops - visited)} scan flops are on no chain")
+    # Spare flops stay outside the chains until a metal-only change uses one.
+    unchained = scan_flops - visited - spare_flops
+    check.expect(not unchained, f"{len(unchained)} scan flops are on no chain, such as {min(unchained, default='')}")
     if lengths:
         check.expect(max(lengths) - min(lengths) <= 1, f"chains hold {min(lengths)} to {max(lengths)} flops")
-    return lengths
+    return lengths, len(spare_flops - visited)
+
+
+def check_spares(check, design, settings):
+    prefix = settings["spare_prefix"]
+    spares = [name for name in design["components"] if name.startswith(prefix)]
+    cells = sum(1 for name, (master, *_) in design["components"].items()
+                if not name.startswith(prefix) and master != SRAM and not master.startswith("TAPCELL"))
+    loose = [name for name in spares if design["status"][name] != "FIXED"]
+    check.expect(not loose, f"{len(loose)} spare cells are not FIXED, such as {min(loose, default='')}")
+    share = 100.0 * len(spares) / max(cells, 1)
+    low, high = (float(value) for value in settings["spare_share"].split())
+    check.expect(low <= share <= high, f"spares are {share:.2f}% of the design's cells, outside {low:g} to {high:g}%")
+    return len(spares), cells, share
 
 
 def check_layers(check, design, settings):
@@ -285,25 +303,29 @@ def main():
     sizes = lef_sizes(lefs)
     settings = read_settings(args.settings)
     design = read_def(args.def_file)
-    synthesized_area, synthesized_cells = netlist_area(args.netlist, sizes)
+    synthesized_area, synthesized_cells = netlist_area(args.netlist, sizes, settings["spare_prefix"])
 
     check = Check()
     aspect, utilization = check_outline(check, design, settings, synthesized_area)
     channel_density = check_macros(check, design, settings, sizes, not args.final)
     west, north, closest = check_pins(check, design, settings)
-    lengths = check_chains(check, design, settings)
+    lengths, spare_flops = check_chains(check, design, settings)
+    spares, design_cells, spare_share = check_spares(check, design, settings)
     check_layers(check, design, settings)
 
     x0, y0, x1, y1 = design["die"]
     print(f"outline {x1 - x0:.3f} x {y1 - y0:.3f} um, aspect {aspect:.3f}, "
-          f"starting utilization {100 * utilization:.1f}% ({synthesized_cells} cells, {synthesized_area:.1f} um2)")
+          f"starting utilization {100 * utilization:.1f}% ({synthesized_cells} cells, {synthesized_area:.1f} um2, "
+          f"without spares)")
     print(f"pins: {west} west on {WEST_LAYER} at {closest:.3f} um or more, {north} north on {NORTH_LAYER}")
     if channel_density is not None:
         print(f"channel density {100 * channel_density:.1f}%")
     elif args.final:
         print("channel density: not judged on a finished layout, whose fill fills the channel")
     if lengths:
-        print(f"scan: {len(lengths)} chains of {min(lengths)} to {max(lengths)} flops")
+        print(f"scan: {len(lengths)} chains of {min(lengths)} to {max(lengths)} flops, "
+              f"{spare_flops} spare flops outside the chains")
+    print(f"spares: {spares} cells, {spare_share:.2f}% of the design's {design_cells}")
     for failure in check.failures:
         print(f"FAIL {failure}")
     print("floorplan check: " + ("FAIL" if check.failures else "PASS"))

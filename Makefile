@@ -128,6 +128,11 @@ synth-unit: $(TECH_LEF)
 # layout times the functional mode with scan_en left free.
 PNR_DIR  := $(BUILD)/pnr
 FLOW_DIR ?= flow
+# The place stage names every spare cell with this prefix from the settings.
+SPARE_PREFIX := $(shell sed -n 's/^set spare_prefix \([A-Za-z0-9_]*\).*/\1/p' $(FLOW_DIR)/settings.tcl)
+ifeq ($(SPARE_PREFIX),)
+$(error $(FLOW_DIR)/settings.tcl gives no spare_prefix)
+endif
 PLATFORM_DIR := $(PLATFORM)
 RC_SETUP     := $(RC_SCRIPT)
 NETLIST      := $(SYNTH_NETLIST)
@@ -256,9 +261,9 @@ hold-account: $(foreach stage,8_eco 7_finish,$(CORRELATION_MODES:%=$(ACCOUNT_DIR
 
 # CELL COUNT BY STAGE
 # Cells as sign-off counts them, at each stage's database, by the stage or
-# repair that made them.
+# repair that made them, with the spares apart.
 cell-count: $(ECO_DB)
-	$(PYTHON) scripts/cell_count.py $(foreach stage,4_place 5_cts 6_route 8_eco,$(stage)=$(PNR_DIR)/$(stage).def)
+	$(PYTHON) scripts/cell_count.py --spare-prefix $(SPARE_PREFIX) $(foreach stage,4_place 5_cts 6_route 8_eco,$(stage)=$(PNR_DIR)/$(stage).def)
 
 # LEAKAGE
 # The final layout's leakage at the typical and slow corners, one corner a

@@ -135,6 +135,7 @@ def main():
     parser.add_argument("--order", help="text file with each chain's flops from scan input to scan output")
     parser.add_argument("--models", help="cell models to write")
     parser.add_argument("--empty", nargs="*", default=[], help="physical cells without pins")
+    parser.add_argument("--spare-prefix", required=True, help="name prefix of the spare cells")
     parser.add_argument("libs", nargs="+")
     args = parser.parse_args()
 
@@ -157,8 +158,17 @@ def main():
         print(f"chain {chain['chain']:2d}: {len(chain['flops']):5d} flops, {polarity}, ends at {chain['end']}")
         if chain["end"] != "end" or not chain["flops"]:
             failures.append(f"chain {chain['chain']} does not reach {args.scan_out}[{chain['chain']}] ({chain['end']})")
-    if unchained:
-        failures.append(f"{len(unchained)} scan flops on no chain, such as {unchained[0]}")
+    lengths = [len(chain["flops"]) for chain in chains]
+    if lengths and max(lengths) - min(lengths) > 1:
+        failures.append(f"chains hold {min(lengths)} to {max(lengths)} flops, more than one apart")
+
+    # Spare flops stay outside the chains until a metal-only change stitches
+    # one in. They are listed, and every other flop outside fails.
+    spares = [name for name in unchained if name.startswith(args.spare_prefix)]
+    others = [name for name in unchained if not name.startswith(args.spare_prefix)]
+    print(f"spare flops outside the chains: {len(spares)}" + (f", {' '.join(spares)}" if spares else ""))
+    if others:
+        failures.append(f"{len(others)} scan flops on no chain, such as {others[0]}")
     write_map(chains, args.map)
     if args.order:
         Path(args.order).write_text("".join(f"{chain['chain']} {name}\n" for chain in chains for name in chain["flops"]))

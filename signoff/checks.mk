@@ -128,7 +128,8 @@ SCAN_DIR := $(CHECKS_DIR)/scan
 
 check-scan-shift: $(FINAL_NETLIST)
 	@$(call show_run,$(PYTHON) scripts/scan_chains.py --netlist $(FINAL_NETLIST) --map $(SCAN_DIR)/scan_chain_map.sv \
-	  --order $(SCAN_DIR)/chains.txt --models $(SCAN_DIR)/cells.v --empty $(PHYSICAL_CELLS) -- $(SLOW_LIBS),$(SCAN_DIR)/trace.log)
+	  --order $(SCAN_DIR)/chains.txt --models $(SCAN_DIR)/cells.v --empty $(PHYSICAL_CELLS) --spare-prefix $(SPARE_PREFIX) \
+	  -- $(SLOW_LIBS),$(SCAN_DIR)/trace.log)
 	@$(call show_run,$(call simulate_netlist,scan_shift_tb,$(SCAN_DIR)/scan_chain_map.sv $(SCAN_DIR)/cells.v \
 	  $(FINAL_NETLIST) scripts/scan_shift_tb.sv),$(CHECKS_DIR)/$@.log)
 	@grep -q '^scan shift: PASS' $(CHECKS_DIR)/$@.log
@@ -156,8 +157,10 @@ check-reset-x:
 # BAD INPUTS
 # Each check runs on an input that breaks its target, and must fail there
 # with its own message. The pin-order inputs are copies of the placed DEF and
-# of the abstract with two bits of one bus swapped. The hand-off checks read
-# the hand-off views, so make handoff comes first.
+# of the abstract with two bits of one bus swapped. The chain trace meets a
+# spare flop and one other flop outside the chains, and only the other may
+# fail it. The hand-off checks read the hand-off views, so make handoff comes
+# first.
 DEMO_DIR := $(CHECKS_DIR)/bad_inputs
 BAD_BLOCK := $(BAD_INPUTS)/crowded_block.def
 BAD_BLOCK_SDC := $(BAD_INPUTS)/crowded_block.sdc
@@ -193,12 +196,14 @@ checks-fail-demo: $(TECH_LEF)
 	$(call expect_failure,gds-layers,$(KLAYOUT_PYTHON) scripts/check_gds_layers.py --gds $(BAD_INPUTS)/above_m7.gds.txt \
 	  --lyp $(KLAYOUT_DIR)/asap7.lyp --lyt $(KLAYOUT_DIR)/asap7.lyt --forbidden $(ABOVE_TOP_LAYERS),shapes on M8)
 	$(call expect_failure,scan-shift,$(PYTHON) scripts/scan_chains.py --netlist $(BAD_INPUTS)/scan_enable_tied_low.v \
-	  --map $(DEMO_DIR)/scan_chain_map.sv --models $(DEMO_DIR)/cells.v -- $(SLOW_LIBS) && \
+	  --map $(DEMO_DIR)/scan_chain_map.sv --models $(DEMO_DIR)/cells.v --spare-prefix $(SPARE_PREFIX) -- $(SLOW_LIBS) && \
 	  $(call simulate_netlist,scan_shift_tb,$(DEMO_DIR)/scan_chain_map.sv $(DEMO_DIR)/cells.v \
 	  $(BAD_INPUTS)/scan_enable_tied_low.v scripts/scan_shift_tb.sv),chains do not return the pattern)
 	$(call expect_failure,sram-gates,sed -f $(BAD_INPUTS)/netlist_sram_gate_open.sed $(FINAL_NETLIST) > $(DEMO_DIR)/sram_gate_open.v && \
 	  $(PYTHON) scripts/check_sram_gates.py --netlist $(DEMO_DIR)/sram_gate_open.v --module $(DESIGN) \
 	  --macro fakeram_256x64 --scan-enable scan_en --count $(SRAM_COUNT),is enabled by 1.b1)
+	$(call expect_failure,scan-off-chain,$(PYTHON) scripts/scan_chains.py --netlist $(BAD_INPUTS)/flop_off_chain.v \
+	  --map $(DEMO_DIR)/off_chain_map.sv --spare-prefix $(SPARE_PREFIX) -- $(SLOW_LIBS),FAIL 1 scan flops on no chain)
 	$(call expect_failure,reset-x,$(call simulate_rtl,reset_x_tb,$(BAD_INPUTS)/reset_unknown_irq.sv scripts/reset_x_tb.sv),outputs open or unknown)
 	$(call expect_failure,handoff-abstract,$(PYTHON) scripts/check_abstract.py --lef $(BAD_INPUTS)/crowded_block.lef \
 	  --def $(BAD_BLOCK) --macro crowded_block --tech-lef $(TECH_LEF) --top-layer $(ABSTRACT_TOP_LAYER) \

@@ -313,12 +313,15 @@ ci-flow: $(PLACE_CHECKS)
 
 # EQUIVALENCE
 # The last netlist of the flow, with scan_en held low and the scan outputs
-# taken off, against the RTL.
+# taken off, against the RTL. The copy also loses the spare cells that
+# nothing uses, since a spare flop has no register in the RTL to pair with.
 EQUIVALENCE_NETLIST := $(EQUIVALENCE_DIR)/net/$(DESIGN).v
 
-$(EQUIVALENCE_NETLIST): $(PLACE_DB) scripts/export_layout.tcl
+$(EQUIVALENCE_NETLIST): $(PLACE_DB) scripts/export_layout.tcl scripts/drop_netlist_ports.py
 	@mkdir -p $(@D)
-	$(call layout,scripts/export_layout.tcl,$(EQUIVALENCE_DIR)/export.log,IN_DB=$< OUT_NETLIST=$@ DROP_PORTS="$(SCAN_OUTPUTS)")
+	$(call layout,scripts/export_layout.tcl,$(EQUIVALENCE_DIR)/export.log,IN_DB=$< OUT_NETLIST=$(EQUIVALENCE_DIR)/placed.v DROP_PORTS=)
+	$(PYTHON) scripts/drop_netlist_ports.py --netlist $(EQUIVALENCE_DIR)/placed.v --module $(DESIGN) --ports $(SCAN_OUTPUTS) \
+	  --spare-prefix $(SPARE_PREFIX) --out $@
 
 equivalence: $(EQUIVALENCE_NETLIST) $(SYNTH_NETLIST)
 	$(call equivalence_reference)

@@ -336,11 +336,12 @@ handoff-check-lef-pins:
 # the scan outputs and with scan_en held low. The checker works in the build
 # folder, so a make of its own runs it with BUILD at the check's folder.
 # $(call prove_netlist,NETLIST,FOLDER[,SED SCRIPT]) proves the copy in
-# FOLDER, edited first by the sed script where one is given.
+# FOLDER, edited first by the sed script where one is given. The copy has no
+# unused spare cells.
 CHECK_SYNTH_DIR ?= $(SYNTH_DIR)
 prove_netlist = mkdir -p $(2)/net $(2)/synth && rm -rf $(2)/synth/hints && cp -r $(CHECK_SYNTH_DIR)/hints $(2)/synth/hints && \
                 $(PYTHON) scripts/drop_netlist_ports.py --netlist $(1) --module $(DESIGN) --ports $(SCAN_OUTPUTS) \
-                  --out $(2)/net/$(DESIGN).v $(if $(3),&& sed -i -f $(3) $(2)/net/$(DESIGN).v) && \
+                  --spare-prefix $(SPARE_PREFIX) --out $(2)/net/$(DESIGN).v $(if $(3),&& sed -i -f $(3) $(2)/net/$(DESIGN).v) && \
                 if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) BUILD=$(2) RTL_FILES="$(CHECK_RTL_FILES)" handoff-equivalence; then \
                   echo "netlist: PASS, $(2)/net/$(DESIGN).v, a copy of $(1), equals the RTL with scan_en low"; \
                 else \

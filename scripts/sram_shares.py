@@ -115,7 +115,7 @@ def compare(table, measured, tolerance):
             failures += verdict == "FAIL"
 
     if failures:
-        print(f"sram shares: FAIL, {failures} differences over {tolerance}")
+        print(f"sram shares: FAIL, {failures} shares missing or more than {tolerance} off")
         return 1
     print(f"sram shares: PASS, every macro within {tolerance} of the table at both grades")
     return 0

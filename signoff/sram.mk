@@ -13,7 +13,7 @@ sram_design_875 := design.json
 sram_design_1g  := grade_1g/design.json
 sram_period = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(sram_design_$(1))"))["clocks"][0]["period_ns"])')
 
-.PHONY: sram-shares sram-shares-table
+.PHONY: sram-shares sram-shares-table sram-checks-fail
 
 # $(call bench_verdict,BINARY,PLUSARGS,LOG) runs the bench once and judges the
 # run as sign-off does: a clean exit, BENCH PASS as the last line of the bench
@@ -47,3 +47,30 @@ sram-shares: $(SRAM_GRADES:%=$(SRAM_DIR)/workload_%.pass) scripts/sram_shares.py
 sram-shares-table: $(SRAM_GRADES:%=$(SRAM_DIR)/workload_%.pass) scripts/sram_shares.py
 	$(PYTHON) scripts/sram_shares.py --write --table $(SRAM_TABLE) --log-875 $(SRAM_DIR)/workload_875.log \
 	  --log-1g $(SRAM_DIR)/workload_1g.log
+
+# SRAM CHECKS ON BAD INPUTS
+# A mutant is a copy of rtl/ with one file edited by a sed script, and the
+# bench built on the copy. An edit that changes nothing stops the build.
+SRAM_MUTANT_DIR := $(BUILD)/sram_mutants
+
+# $(call run_mutant,NAME,FILE,SED SCRIPT) builds the mutant and runs the workload.
+run_mutant = rm -rf $(SRAM_MUTANT_DIR)/$(1) && mkdir -p $(SRAM_MUTANT_DIR)/$(1) && cp -r rtl $(SRAM_MUTANT_DIR)/$(1)/rtl && \
+  sed -i -f $(3) $(SRAM_MUTANT_DIR)/$(1)/rtl/$(2) && \
+  { ! cmp -s rtl/$(2) $(SRAM_MUTANT_DIR)/$(1)/rtl/$(2) || { echo "mutant $(1): $(3) changes nothing"; false; }; } && \
+  { $(VERILATOR) $(VERILATOR_FLAGS) --Mdir $(SRAM_MUTANT_DIR)/$(1)/verilator $(SIM_RTL:rtl/%=$(SRAM_MUTANT_DIR)/$(1)/rtl/%) \
+      $(SIM_MODELS) $(SIM_TB) > $(SRAM_MUTANT_DIR)/$(1)/verilator.log 2>&1 \
+    || { tail -20 $(SRAM_MUTANT_DIR)/$(1)/verilator.log; false; }; } && \
+  $(call bench_verdict,$(SRAM_MUTANT_DIR)/$(1)/verilator/V$(SIM_TOP),+test=workload +period_ns=$(SIM_PERIOD),$(SRAM_MUTANT_DIR)/$(1)/workload.log)
+
+# The stale read takes the shadow's word for the checker one cycle late and
+# raises its valid one cycle late too. The checker waits for that valid, so
+# only the word is wrong, and only because the wrapper turns it unknown. With
+# the wrapper's select taken out the same mutant passes the bench, since the
+# macro model keeps its word behind the gate.
+sram-checks-fail: $(SRAM_GRADES:%=$(SRAM_DIR)/workload_%.pass) scripts/sram_shares.py
+	$(call expect_failure,sram-gate-open,$(call run_mutant,gate_open,qex_sram.sv,$(BAD_INPUTS)/sram_gate_open.sed),clock_gate_closed)
+	$(call expect_failure,sram-stale-read,$(call run_mutant,stale_read,qex_shadow.sv,$(BAD_INPUTS)/sram_stale_read.sed),BENCH FAIL test=workload)
+	$(call expect_failure,sram-shares,sed 's/^\(u_cmdtab\.u_table\t\)0/\11/' $(SRAM_TABLE) > $(DEMO_DIR)/sram_wrong_share.tsv && \
+	  $(PYTHON) scripts/sram_shares.py --table $(DEMO_DIR)/sram_wrong_share.tsv --log-875 $(SRAM_DIR)/workload_875.log \
+	  --log-1g $(SRAM_DIR)/workload_1g.log,FAIL u_cmdtab.u_table at 875 MHz)
+	@echo "every SRAM check fails on its bad input"

@@ -358,7 +358,7 @@ CI_DIR             := $(BUILD)/ci
 CI_SIGNOFF_THREADS := 8
 CI_FLOW_THREADS    := 6
 CI_SIGNOFF_STEPS   := ci-signoff
-CI_FLOW_STEPS      := bench-random-starts ci-flow floorplan-check equivalence early ci-1g
+CI_FLOW_STEPS      := bench-random-starts sram-shares ci-flow floorplan-check equivalence early ci-1g
 CI_STEPS           := $(CI_SIGNOFF_STEPS) $(CI_FLOW_STEPS)
 
 # Each step is a make of its own, with its output in build/ci/STEP.log. The
@@ -429,14 +429,19 @@ clean:
 # OWN CHECKS, SIGN-OFF AND HAND-OFF
 include signoff/checks.mk
 
+# SRAM ENABLED SHARES AND WRAPPER CHECKS
+include signoff/sram.mk
+
 # SPEED GRADE AT 1 GHZ
 include grade_1g/grade.mk
 
 # SIGN-OFF OF BOTH GRADES
-# Each grade is rebuilt where its stamps say so, signed off and put through
-# every own check. A failure of the first grade does not stop the second.
+# The SRAMs' enabled shares against the plan's table, then each grade,
+# rebuilt where its stamps say so, signed off and put through every own
+# check. A failure of one step does not stop the next.
 signoff:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sram-shares; echo $$? > $(BUILD)/sram-shares.status
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-level; echo $$? > $(BUILD)/signoff-875.status
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-1g; echo $$? > $(BUILD)/signoff-1g.status
-	@echo "875 MHz grade exit $$(cat $(BUILD)/signoff-875.status), 1 GHz grade exit $$(cat $(BUILD)/signoff-1g.status)"
-	@test "$$(cat $(BUILD)/signoff-875.status)$$(cat $(BUILD)/signoff-1g.status)" = 00
+	@echo "SRAM shares exit $$(cat $(BUILD)/sram-shares.status), 875 MHz grade exit $$(cat $(BUILD)/signoff-875.status), 1 GHz grade exit $$(cat $(BUILD)/signoff-1g.status)"
+	@test "$$(cat $(BUILD)/sram-shares.status)$$(cat $(BUILD)/signoff-875.status)$$(cat $(BUILD)/signoff-1g.status)" = 000

@@ -56,7 +56,7 @@ define equivalence
 	  "verilog_design2_top: '$(DESIGN)'" \
 	  "liberty_files: [$(subst $(space),$(comma) ,$(patsubst %,'%',$(SLOW_LIBS)))]" \
 	  "mode: replace" \
-	  "golden_x: free" \
+	  "golden_x: dont_care" \
 	  "coarse_cells: true" \
 	  "clock: ['clk']" \
 	  "constants: {scan_en: 0}" \

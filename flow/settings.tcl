@@ -152,7 +152,10 @@ set hold_margin 6
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ROUTE
-set routing_adjustments {M2-M7 0.2 M4 0.15 M6-M7 0.1}
+# M2 keeps 15% back, as M4 does: with the spare cells and the SRAM gates in
+# place, 20% left one M2 track short in front of the command table while M2
+# as a whole was 15% used.
+set routing_adjustments {M2-M7 0.2 M2 0.15 M4 0.15 M6-M7 0.1}
 set router_seed 1
 set rcx_rules [setting_from_env RCX_RULES $platform_dir/rcx_patterns.rules]
 

@@ -18,8 +18,27 @@ set rise_time {}
 foreach clock [all_clocks] {
   dict set rise_time [get_name $clock] [sta::time_sta_ui [lindex [$clock waveform] 0]]
 }
+# A spare flop's clock pin is tied low until a metal-only change uses the
+# flop, so no clock arrives there. Such a pin is passed only where its cell
+# carries the spares' prefix and a tie cell drives it.
+source flow/settings.tcl
+set block [ord::get_db_block]
+
+proc tied_spare_pin {name} {
+  if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name] || ![string match $::spare_prefix* $inst_name]} {
+    return 0
+  }
+  set inst [$::block findInst $inst_name]
+  if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  expr {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]}
+}
+
 set worst {}
 set count {}
+set spare_pins 0
 set sinks [get_pins -hierarchical * -filter "is_clock == 1"]
 foreach pin $sinks {
   with_output_to_variable text [list report_arrival -digits 3 $pin]
@@ -46,13 +65,18 @@ foreach pin $sinks {
       dict set worst $clock [list [expr {$late - $edge}] [expr {$early - $edge}] [get_full_name $pin]]
     }
   }
-  if {!$seen} {
+  if {!$seen && [tied_spare_pin [get_full_name $pin]]} {
+    incr spare_pins
+  } elseif {!$seen} {
     lappend failures "no clock arrives at [get_full_name $pin]"
   }
 }
 
 # REPORT
 puts "insertion delay: $::env(IN_DB), $::env(CHECK_SDC), [llength $::env(CHECK_LIBS)] libraries, parasitics $parasitics"
+if {$spare_pins} {
+  puts "$spare_pins clock pins of spare flops are tied low, and so have no clock"
+}
 dict for {clock limit} $limits {
   if {![dict exists $worst $clock]} {
     lappend failures "clock $clock reaches no sink"

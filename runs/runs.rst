@@ -242,6 +242,29 @@ reached sign-off.
      - 9,579 (1 GHz)
      - 54,752 at sign-off (1 GHz)
      - ``18-release-1.4.rst``
+   * - 20 releases 1.3 and 1.4 at SS
+     - ddfb9f1
+     - ``--only power,ir``, drop FAIL at SS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - as run 19
+     - ``20-released-at-ss.rst``
+   * - 21 revision B, placed trials and first layout
+     - df6a8a3, a49b887
+     - placement (both grades); sign-off at 875 MHz, all but ``record``
+       PASS
+     - +11.0 and +4.7 placed; +133.2 (875 MHz)
+     - 0
+     - +7.1 (875 MHz)
+     - 0
+     - 0
+     - 9,554 (875 MHz)
+     - 50,630 and 51,030 placed; 54,489 at sign-off (875 MHz)
+     - ``21-revision-b-trial.rst``
 
 Closed and open
 ---------------

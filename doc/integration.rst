@@ -7,36 +7,61 @@ carries four copies, each beside its own PCIe controller. These notes say
 what the chip team must do to place, time and feed the copies, and what it
 may rely on. The behaviour at the ports is in the interface specification.
 
-Every figure names the run that made it. Run 12 is the sign-off of
-release 1.2, on commit b5dc8e3 and the layout ``8_eco``, with ``make
-handoff-check`` and ``make hold-correlation`` on the same build (its run
-record and the sign-off report). The pins and their places are those of
-release 1.1 (run 10).
+Every figure names the run that made it. Release 2.0 (revision B) is
+signed off by run 22; its figures are in the next section. The later
+sections keep the figures of release 1.2 (run 12) and of the 1 GHz grade of
+release 1.4 (run 17) where revision B does not change them: pins, pin
+order, outline, bumps, stack, modes and resets are the same in every
+release since 1.1.
 
-Release 1.3
------------
+Revision B (release 2.0)
+------------------------
 
-Release 1.3 is release 1.2 with one functional ECO on its routed database
-(run 14): a read-write register CHECK at 0x054, whose field DEALLOC_READ
-tells the block what a deallocated LBA reads back. Its reset value, 0,
-gives release 1.2's behaviour, so software that never writes CHECK sees no
-change. The interface specification of release 1.3 is release 1.2's with the
-patch ``eco/spec.patch`` applied (Registers, Read data, Resets, Error log).
+Revision B carries release 1.3's function (the CHECK register, whose reset
+value gives release 1.2's behaviour) in the RTL at both grades, and both
+grades are laid out again from synthesis. For the chip nothing changes at
+the pins: each grade's abstract keeps release 1.2's pins, shapes and pin
+order (``make handoff-check`` compares it with a table written from release
+1.2's abstract), and the outline, macros, bumps and grid are release 1.2's.
+The timing models are new, since the netlists and placements are, so each
+grade must be timed from its own views.
 
-For the chip nothing changes at the pins: the abstract's pins are release
-1.2's, shape for shape (``make handoff-check`` holds them so), and so are the
-outline, the macros, the grid and the placement of every release cell. The
-block's views are written from the ECO's layout. Compared entry by entry,
-its timing models differ from release 1.2's by at most 6.6 ps at SS, 4.3 ps
-at TT and 3.1 ps at FF (run 14): the clock-to-output of ``rd_tready``,
-``wd_tvalid``, ``fr_ready``, ``sq_valid`` and ``s_axil_bvalid`` and the
-clock's own arcs move by more than 1 ps, and no setup or hold arc of an input
-moves by more than 1.3 ps. Sign-off meets the port budgets on both layouts
-(runs 12 and 14); the margins in the sections below are run 12's.
+SRAM clock gates. Each SRAM is clocked through a clock gate of its own
+(ICGx5 in the layout), enabled by the SRAM's chip enable and opened by
+``scan_en``. The gate stands beside the SRAM's clock pin and hangs on the
+register tree where a clock buffer stood before, so the SRAMs' clock pins
+are sinks of ``core_clk`` like any register, and the insertion delay below
+includes them. An idle SRAM gets no clock edge, which is where the power
+falls. The SRAMs' contents are undefined after scan shift, as before.
 
-``make handoff`` writes the views of both layouts, release 1.2's under
-``build/handoff`` and release 1.3's under ``build/eco/handoff``. A chip
-that takes release 1.3 takes the second.
+Spare cells. Each grade holds 264 spare cells in 24 clusters on a 33.6 um
+lattice, so that no standard-cell site lies more than 24 um from a cluster.
+A cluster holds two INVx1, one INVx2, two NAND2x1, one NOR2x1, AO21x1,
+AO22x1 (which serves as the multiplexer, with an inverter on its select),
+BUFx2 and one SDFHx1 scan flop, all LVT, and a TIELOx1 that ties every input
+low, the flop's clock, D, SI and SE included. Outputs are open. The cells
+are named ``spare_NN_kind``, are FIXED, are outside the scan chains and are
+counted apart from the design's cells. A metal-only change cuts a spare's
+inputs from its tie cell and wires them on metal alone. A change that uses a
+spare flop joins its clock to the nearest leaf of the tree and stitches it
+into the nearest of the shortest chains, so that the chains stay within one
+flop, and the shift simulation is run again.
+
+==================================  ====================  ====================
+figure, at SS unless named          875 MHz (run 22)      1 GHz (run 22)
+==================================  ====================  ====================
+power, workload run                 P875                  P1G
+of it, nine SRAMs                   M875                  M1G
+static drop VDD, VSS                D875                  D1G
+insertion delay, core, latest       I875                  I1G
+port skew                           S875                  S1G
+hold at FF, both modes              H875                  H1G
+==================================  ====================  ====================
+
+The block's static drop is the share of the 3% that it takes, so the chip
+has the rest for its own grid, bumps and package: about 1.5 points at either
+grade, against 0.25 and 0.02 points in releases 1.3 and 1.4, whose drop at
+SS breaks the limit (3.38% and 3.67% on VSS, run 20).
 
 Speed grades
 ------------

@@ -464,11 +464,17 @@ the scan enable high. Both are simulation-only, and synthesis drops the
 unknown select.
 
 Spare cells. About 0.5% of the cells are spares in clusters, for metal-only
-changes after release. A cluster holds inverters, two-input NAND and NOR, a
-multiplexer, an AND-OR, a buffer and one scan flop of the chains' own type,
-with every input tied through the cluster's tie cell and every output open.
-The clusters are spread so that every standard-cell region has one within
-about 25 um. They are placed and fixed after placement, are outside the
+changes after release. A cluster holds inverters, two-input NAND and NOR, an
+AND-OR, a buffer and one scan flop of the chains' own type (SDFHx1), with
+every input tied through the cluster's tie cell and every output open. The
+kit has no 2:1 multiplexer, so an AO22 with an inverter on its select
+stands in. A square lattice covers a radius of 25 um at a pitch of
+25 x 1.41 = 35.4 um, so the core is cut into 4 x 6 lattice cells of
+33.6 um, 24 clusters of 11 cells, 264 cells or 0.52% of about 50,600
+placed cells. A lattice point that falls on a macro moves to the nearest
+free row space, and the place stage stops where a standard-cell site lies
+more than 25 um from every cluster (the farthest is 23.8 um at 875 MHz and
+24.0 um at 1 GHz). They are placed and fixed after placement, are outside the
 chains, and are counted apart from the design's cells and from the starting
 utilization. A metal-only change that uses a spare flop stitches it into the
 nearest of the shortest chains (any chain, where all are equal), so that the

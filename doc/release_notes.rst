@@ -1,10 +1,47 @@
 Release notes
 =============
 
-The block has two speed grades since release 1.4. Releases 1.0 to 1.3 are
-the 875 MHz grade; its layout is release 1.2's, with the functional ECO of
-release 1.3 on top. Each release's figures come from the run that the text
-names; the records are in ``runs/``.
+Releases 1.0 to 1.3 are the 875 MHz grade, release 1.4 adds the 1 GHz
+grade, and release 2.0 is revision B of both. Each release's figures come
+from the run that the text names; the records are in ``runs/``. Main builds
+only the latest revision. An earlier release is rebuilt from its own
+commit, in a clone with an empty build folder:
+
+=========  =========  ==========================================================
+release    commit     rebuilt by
+=========  =========  ==========================================================
+1.0        8345600    ``make signoff``
+1.1        106d77e    ``make signoff``
+1.2        e57de09    ``make signoff``
+1.3        1e33481    ``make signoff`` (release 1.2's layout, then the
+                      functional ECO ``make eco1`` and its configuration)
+1.4        ddfb9f1    ``make signoff`` (releases 1.2 and 1.3, and the 1 GHz
+                      grade)
+2.0        see below  ``make signoff`` (both grades of revision B)
+=========  =========  ==========================================================
+
+Release 2.0
+-----------
+
+Release 2.0 is revision B of both grades, ``nvme_qex`` at 875 MHz and
+``nvme_qex_1g`` at 1 GHz, each laid out again from synthesis with release
+1.2's pins, pin order, outline, macro plan and bumps. It keeps release 1.3's
+function, which is now part of the RTL, the interface specification and the
+model instead of patches.
+
+* Each SRAM is clocked through a clock gate of its own, enabled by its chip
+  enable and opened in scan shift. Power at SS on the workload run falls
+  from 46.64 to RESULT_P875 mW at 875 MHz and from 51.12 to RESULT_P1G mW at
+  1 GHz, and the static drop at SS from 3.38% to RESULT_D875 and from 3.67%
+  to RESULT_D1G on VSS (runs 20 and 22).
+* 264 spare cells in 24 clusters (0.52% of the cells), tied off and fixed,
+  for metal-only changes after release.
+* Power and static drop are judged at SS, where the specification sets its
+  targets. The released layouts of 1.3 and 1.4 fail the drop limit there
+  (run 20); revision B meets it.
+* The wrapper's simulation-only checks, the SRAMs' enabled shares
+  (``make sram-shares``) and a netlist check of the gates
+  (``check-sram-gates``) cover the gates.
 
 Release 1.4
 -----------

@@ -47,16 +47,17 @@ spare flop joins its clock to the nearest leaf of the tree and stitches it
 into the nearest of the shortest chains, so that the chains stay within one
 flop, and the shift simulation is run again.
 
-==================================  ====================  ====================
-figure, at SS unless named          875 MHz (run 22)      1 GHz (run 22)
-==================================  ====================  ====================
-power, workload run                 P875                  P1G
-of it, nine SRAMs                   M875                  M1G
-static drop VDD, VSS                D875                  D1G
-insertion delay, core, latest       I875                  I1G
-port skew                           S875                  S1G
-hold at FF, both modes              H875                  H1G
-==================================  ====================  ====================
+================================  =================  =================
+figure, at SS unless named        875 MHz (run 22)   1 GHz (run 22)
+================================  =================  =================
+power, workload run               26.12 mW           27.22 mW
+of it, nine SRAMs                 15.16 mW           15.23 mW
+static drop VDD, VSS              1.37%, 1.46%       1.38%, 1.47%
+insertion delay, core, latest     299.4 ps           316.8 ps
+insertion delay, SRAM clock pins  250.3 to 284.1 ps  229.9 to 316.8 ps
+port skew                         11.4 ps            13.3 ps
+hold at FF, both modes            +6.8, +6.8 ps      +6.6, +6.6 ps
+================================  =================  =================
 
 The block's static drop is the share of the 3% that it takes, so the chip
 has the rest for its own grid, bumps and package: about 1.5 points at either

@@ -395,7 +395,7 @@ where a run no longer gives the table's shares:
 .. csv-table:: Enabled share d of each SRAM on the workload run
    :file: ../tests/cases/sram_enable_shares.tsv
    :delim: tab
-   :header-rows: 1
+   :header-rows: 2
 
 The shadow banks are enabled in under 2% of the cycles and the command table
 in 7.5%, so nearly all of the clock power goes: 20.69 mW at 875 MHz and

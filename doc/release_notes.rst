@@ -17,13 +17,13 @@ release    commit     rebuilt by
                       functional ECO ``make eco1`` and its configuration)
 1.4        ddfb9f1    ``make signoff`` (releases 1.2 and 1.3, and the 1 GHz
                       grade)
-2.0        see below  ``make signoff`` (both grades of revision B)
+2.0        85106c0    ``make signoff`` (both grades of revision B)
 =========  =========  ==========================================================
 
 Release 2.0
 -----------
 
-Release 2.0 is revision B of both grades, ``nvme_qex`` at 875 MHz and
+Release 2.0 is commit 85106c0 and is revision B of both grades, ``nvme_qex`` at 875 MHz and
 ``nvme_qex_1g`` at 1 GHz, each laid out again from synthesis with release
 1.2's pins, pin order, outline, macro plan and bumps. It keeps release 1.3's
 function, which is now part of the RTL, the interface specification and the
@@ -31,9 +31,9 @@ model instead of patches.
 
 * Each SRAM is clocked through a clock gate of its own, enabled by its chip
   enable and opened in scan shift. Power at SS on the workload run falls
-  from 46.64 to RESULT_P875 mW at 875 MHz and from 51.12 to RESULT_P1G mW at
-  1 GHz, and the static drop at SS from 3.38% to RESULT_D875 and from 3.67%
-  to RESULT_D1G on VSS (runs 20 and 22).
+  from 46.64 to 26.12 mW at 875 MHz and from 51.12 to 27.22 mW at 1 GHz,
+  and the static drop at SS from 3.38% to 1.46% and from 3.67% to 1.47% on
+  VSS (runs 20 and 22).
 * 264 spare cells in 24 clusters (0.52% of the cells), tied off and fixed,
   for metal-only changes after release.
 * Power and static drop are judged at SS, where the specification sets its

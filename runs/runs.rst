@@ -265,6 +265,17 @@ reached sign-off.
      - 9,554 (875 MHz)
      - 50,630 and 51,030 placed; 54,489 at sign-off (875 MHz)
      - ``21-revision-b-trial.rst``
+   * - 22 revision B, ``--record``
+     - 0a92784
+     - sign-off of both grades, PASS
+     - +156.9, +97.7
+     - 0
+     - +6.8, +6.6
+     - 0
+     - 0
+     - 9,631, 9,699
+     - 54,900, 56,113 at sign-off (264 spares each)
+     - ``22-revision-b-signoff.rst``
 
 Closed and open
 ---------------

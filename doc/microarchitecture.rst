@@ -25,7 +25,7 @@ unit              function
 ``qex_patgen``    fetch queue, command look-up, PRBS, write data stream
 ``qex_checker``   read data buffer, LBA look-up, race test, PRBS compare
 ``qex_errlog``    error records, 16 entries
-``qex_sram``      wrapper of ``fakeram_256x64``
+``qex_sram``      wrapper of ``fakeram_256x64`` with its own clock gate
 ``qex_icg``       wrapper of the kit's clock gate
 ``qex_sync``      reset synchronizer wrapper
 ================  ===========================================================
@@ -121,6 +121,16 @@ deallocate, the version counter's value (then increments it). It writes the
 table word through port 3 and sends ``iss_*`` to ``qex_cqmatch`` in the cycle
 of the grant, so the ID state is set before the SQ entry can leave. The SQ
 entry is loaded into the output stage no earlier than the table write.
+
+SRAM wrapper (``qex_sram``)
+---------------------------
+
+Each SRAM's clock passes a ``qex_icg`` enabled by the SRAM's chip enable and
+opened by ``scan_en``, so the macro sees an edge only in a cycle in which it
+is read or written. Read data are valid in the cycle after that edge only.
+In simulation the wrapper turns them unknown in every other cycle, since the
+macro behind the gate keeps its last word, and an assertion fails the run
+where the macro's clock rises with neither enable high.
 
 Command table (``qex_cmdtab``)
 ------------------------------

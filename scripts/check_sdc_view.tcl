@@ -51,17 +51,40 @@ proc unread_input {name} {
   expr {![llength $net] || ![llength [get_pins -quiet -of_objects $net]]}
 }
 
+# A spare flop's clock pin is tied low until a metal-only change uses the
+# flop, so the timer lists it as unclocked. Such a pin passes only where its
+# cell carries the spares' prefix and a tie cell drives it.
+source flow/settings.tcl
+
+proc tied_spare_pin {name} {
+  if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name] || ![string match $::spare_prefix* $inst_name]} {
+    return 0
+  }
+  set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+  if {![llength $net]} {
+    return 0
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 utl::redirectStringBegin
 check_setup -verbose
 set setup_log [utl::redirectStringEnd]
 set section ""
 set unread 0
+set spare_clock_pins 0
 foreach line [split $setup_log "\n"] {
   set name [string trim $line]
   if {[regexp {^Warning: (.*)} $line -> title]} {
     set section $title
     puts "check_setup: $title"
-    if {![string match "*input ports missing set_input_delay*" $title] && ![string match "*unconstrained endpoints*" $title]} {
+    if {![string match "*input ports missing set_input_delay*" $title] && ![string match "*unconstrained endpoints*" $title] \
+          && ![string match "*unclocked register/latch pins*" $title]} {
       fail "check_setup: $title"
     }
   } elseif {[regexp {^\[(WARNING|ERROR) } $line]} {
@@ -73,6 +96,12 @@ foreach line [split $setup_log "\n"] {
     if {![llength $ends] || 0 in [lmap end $ends {$end is_path_delay}]} {
       fail "input $name has neither an input delay nor a bound on every path"
     }
+  } elseif {[string match "*unclocked register/latch pins*" $section]} {
+    if {[tied_spare_pin $name]} {
+      incr spare_clock_pins
+    } else {
+      fail "unclocked register pin $name"
+    }
   } elseif {[string match "*unconstrained endpoints*" $section]} {
     if {[unread_input $name]} {
       incr unread
@@ -83,7 +112,7 @@ foreach line [split $setup_log "\n"] {
 }
 
 set clocks [lmap clock [all_clocks] {get_name $clock}]
-puts "sdc view: $::env(CHECK_SDC) on $::env(CHECK_NETLIST), clocks $clocks, $unread unread inputs"
+puts "sdc view: $::env(CHECK_SDC) on $::env(CHECK_NETLIST), clocks $clocks, $unread unread inputs, $spare_clock_pins tied spare clock pins"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 if {[llength $findings]} {

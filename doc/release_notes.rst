@@ -17,17 +17,17 @@ release    commit     rebuilt by
                       functional ECO ``make eco1`` and its configuration)
 1.4        ddfb9f1    ``make signoff`` (releases 1.2 and 1.3, and the 1 GHz
                       grade)
-2.0        85106c0    ``make signoff`` (both grades of revision B)
+2.0        aca3854    ``make signoff`` (both grades of revision B)
 =========  =========  ==========================================================
 
 Release 2.0
 -----------
 
-Release 2.0 is commit 85106c0 and is revision B of both grades, ``nvme_qex`` at 875 MHz and
-``nvme_qex_1g`` at 1 GHz, each laid out again from synthesis with release
-1.2's pins, pin order, outline, macro plan and bumps. It keeps release 1.3's
-function, which is now part of the RTL, the interface specification and the
-model instead of patches.
+Release 2.0 is commit aca3854 and is revision B of both grades, ``nvme_qex``
+at 875 MHz and ``nvme_qex_1g`` at 1 GHz, each laid out again from synthesis
+with release 1.2's pins, pin order, outline, macro plan and bumps. It keeps
+release 1.3's function, which is now part of the RTL, the interface
+specification and the model instead of patches.
 
 * Each SRAM is clocked through a clock gate of its own, enabled by its chip
   enable and opened in scan shift. Power at SS on the workload run falls
@@ -39,6 +39,11 @@ model instead of patches.
 * Power and static drop are judged at SS, where the specification sets its
   targets. The released layouts of 1.3 and 1.4 fail the drop limit there
   (run 20); revision B meets it.
+* Runs 22 (``make signoff`` with ``--record`` from a clean clone) and 23
+  (``--release``) give SIGNOFF PASS for both configurations with every own
+  check passing. ``make handoff-check`` fails only on the SS and TT timing
+  models, by up to 0.66 ps beyond the 2 ps bound on one or two arcs a grade.
+  Setup at SS at 1 GHz is +97.7 ps, 49.3 ps below release 1.4's.
 * The wrapper's simulation-only checks, the SRAMs' enabled shares
   (``make sram-shares``) and a netlist check of the gates
   (``check-sram-gates``) cover the gates.

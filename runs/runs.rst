@@ -276,6 +276,18 @@ reached sign-off.
      - 9,631, 9,699
      - 54,900, 56,113 at sign-off (264 spares each)
      - ``22-revision-b-signoff.rst``
+   * - 23 release bars, 2.0
+     - 85106c0, aca3854
+     - sign-off of both grades with ``--release``, PASS; hand-off checks
+       but the SS and TT models PASS
+     - +156.9, +97.7
+     - 0
+     - +6.8, +6.6
+     - 0
+     - 0
+     - 9,631, 9,699
+     - 54,900, 56,113 at sign-off
+     - ``23-release-2.0.rst``
 
 Closed and open
 ---------------

@@ -221,6 +221,9 @@ checks-fail-demo: $(TECH_LEF)
 	$(call expect_failure,handoff-liberty,$(PYTHON) scripts/compare_timing_model.py --lib $(BAD_INPUTS)/clock_driver_in_model.lib \
 	  --flat $(BAD_INPUTS)/clock_driver_in_model.csv --corner SS --sdc $(SDC_FILES) --limit $(MODEL_OPTIMISM_LIMIT_PS) \
 	  --pessimism-limit $(MODEL_PESSIMISM_LIMIT_PS),arcs are optimistic)
+	$(call expect_failure,handoff-liberty-boundary-wire,$(PYTHON) scripts/compare_timing_model.py \
+	  --lib $(BAD_INPUTS)/boundary_wire_in_model.lib --flat $(BAD_INPUTS)/boundary_wire_in_model.csv --corner SS \
+	  --sdc $(SDC_FILES) --limit $(MODEL_OPTIMISM_LIMIT_PS) --pessimism-limit $(MODEL_PESSIMISM_LIMIT_PS),hold arcs are optimistic)
 	$(call expect_failure,handoff-manifest,$(call check_manifest,$(HANDOFF_DIR),$(BAD_INPUTS)/stale_manifest.txt),manifest: FAIL)
 	$(call expect_failure,hold-correlation,$(PYTHON) scripts/hold_correlation.py \
 	  --signoff $(BAD_INPUTS)/hold_signoff_slacks.tsv --flow $(BAD_INPUTS)/hold_flow_late_reference.rpt --tolerance 1.0,over the tolerance)

@@ -219,3 +219,47 @@ proc read_layout_constraints {sdc} {
   read_sdc $sdc
   set_propagated_clock [all_clocks]
 }
+
+# Registers around an SRAM: those whose outputs reach its inputs, and those
+# that its outputs reach, through logic alone, by instance name with their
+# clock pins.
+proc register_cone {inst direction} {
+  set found {}
+  set seen {}
+  set frontier {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq $direction && [[$iterm getMTerm] getName] ne $::sram_clock_pin && [$iterm getNet] ne "NULL"} {
+      lappend frontier [$iterm getNet]
+    }
+  }
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      if {[dict exists $seen [$net getName]] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq $direction} {
+          continue
+        }
+        set cell [$iterm getInst]
+        set master [[$cell getMaster] getName]
+        if {$master eq $::sram_master || [string match ICG* $master]} {
+          continue
+        }
+        if {[$cell findITerm CLK] ne "NULL"} {
+          dict set found [$cell getName] [$cell findITerm CLK]
+          continue
+        }
+        foreach other [$cell getITerms] {
+          if {[$other getIoType] eq $direction && [$other getNet] ne "NULL"} {
+            lappend next [$other getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}

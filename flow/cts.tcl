@@ -28,6 +28,10 @@ set_dont_use $dont_use_cells
 # otherwise slow the block's own paths, and the timing model of the other
 # output read 369 ps late at SS (run 07). The buffers are kept from the
 # repairs, which would otherwise take them out again.
+# An input's buffer must also stand beside its pin. A slew buffer that the
+# repair placed 110 um inside left that wire unbuffered at the pin, and the
+# timing model, which drives the pin with an ideal ramp, read hold up to
+# 2.3 ps optimistic there (run 26).
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -35,17 +39,19 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set direction [$bterm getIoType]
+  set pin_box [$bterm getBBox]
   set buffered 1
   foreach iterm [$net getITerms] {
     set buffer_cell [regexp $buffer_pattern [[[$iterm getInst] getMaster] getName]]
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {abs($x - [$pin_box xCenter]) + abs($y - [$pin_box yCenter])}]
     if {$direction eq "OUTPUT" && ([$iterm getIoType] eq "INPUT" || !$buffer_cell)} {
       set buffered 0
-    } elseif {$direction eq "INPUT" && [$iterm getIoType] eq "INPUT" && !$buffer_cell} {
+    } elseif {$direction eq "INPUT" && [$iterm getIoType] eq "INPUT" && (!$buffer_cell || $distance > $port_buffer_reach * $dbu)} {
       set buffered 0
     }
   }
   if {!$buffered} {
-    set pin_box [$bterm getBBox]
     set location [list [expr {double([$pin_box xCenter]) / $dbu}] [expr {double([$pin_box yCenter]) / $dbu}]]
     set name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
     if {$direction eq "OUTPUT"} {
@@ -116,32 +122,125 @@ foreach net $ungated_nets {
 }
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM's gate stands beside the SRAM's clock pin and is driven from the
-# net above the nearest ungated leaf buffer, so that the SRAM sits at the
-# depth of the registers around it. The RTL's gate drives the macro's 25 fF
-# clock pin in about 80 ps at SS, which put the command table's clock at
-# 332 ps of the 350 ps allowed, so the gate takes a stronger size here.
-set db [ord::get_db]
-foreach pair $sram_gates {
-  lassign $pair inst gate
-  lassign [[$inst findITerm $sram_clock_pin] getAvgXY] found pin_x pin_y
-  set nearest ""
-  set best_distance Inf
-  foreach buffer $leaf_buffers {
-    lassign [$buffer getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set nearest $buffer
+# Each SRAM's gate stands beside the macro's clock pin and hangs on the
+# ungated tree net that brings that pin nearest the mean arrival at SS of
+# the registers that launch into the macro and capture from it. A pin
+# ahead of its registers costs hold cells on the address and data pins, and
+# one behind them costs setup on the same pins (run 22). Arrivals come from
+# trial connections under placement parasitics, since the wire from a net to
+# the gate and the gate's load on that net both count.
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+proc sram_pin_timing {inst} {
+  estimate_parasitics -placement
+  set pin [[sta::db_inst_to_sta $inst] find_pin $::sram_clock_pin]
+  list [get_property $pin arrival_max_rise] [get_property $pin slew_max]
+}
+
+proc net_driver_arrival {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0.0
+  }
+  get_property [[sta::db_inst_to_sta [$driver getInst]] find_pin [[$driver getMTerm] getName]] arrival_max_rise
+}
+
+proc net_distance {net x y} {
+  set best Inf
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {$found} {
+      set best [expr {min($best, abs($pin_x - $x) + abs($pin_y - $y))}]
     }
   }
-  set master [$db findMaster $sram_gate_cell]
+  return $best
+}
+
+proc hang_gate {gate net} {
+  set clock_iterm [$gate findITerm $::gate_clock_pin]
+  if {[$clock_iterm getNet] ne "NULL"} {
+    $clock_iterm disconnect
+  }
+  $clock_iterm connect $net
+}
+
+set sram_registers {}
+foreach pair $sram_gates {
+  set inst [lindex $pair 0]
+  set clock_pins [dict merge [register_cone $inst INPUT] [register_cone $inst OUTPUT]]
+  set arrivals {}
+  dict for {name iterm} $clock_pins {
+    lappend arrivals [get_property [[sta::db_inst_to_sta [$iterm getInst]] find_pin CLK] arrival_max_rise]
+  }
+  if {![llength $arrivals]} {
+    error "SRAM [$inst getName]: no register launches into it or captures from it"
+  }
+  dict set sram_registers [$inst getName] [list [llength $arrivals] \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+set db [ord::get_db]
+set sram_gate_nets {}
+foreach pair $sram_gates {
+  lassign $pair inst gate
+  lassign [dict get $sram_registers [$inst getName]] registers target earliest latest
+  lassign [[$inst findITerm $sram_clock_pin] getAvgXY] found pin_x pin_y
+  set master [$db findMaster [lindex $sram_gate_cells end]]
   $gate swapMaster $master
-  [$gate findITerm $gate_clock_pin] connect [[$nearest findITerm A] getNet]
   $gate setLocation [expr {$pin_x - [$master getWidth] / 2}] [expr {$pin_y - [$master getHeight] / 2}]
   $gate setPlacementStatus PLACED
-  puts [format "SRAM %s: gate %s hangs on %s beside %s, %.1f um away" [$inst getName] [$gate getName] \
-    [[[$nearest findITerm A] getNet] getName] [$nearest getName] [expr {double($best_distance) / $dbu}]]
+
+  # Smallest gate that keeps the pin's slew within the aim at SS, first on
+  # the nearest net
+  set nearest ""
+  set best_distance Inf
+  foreach net $ungated_nets {
+    set distance [net_distance $net $pin_x $pin_y]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set nearest $net
+    }
+  }
+  hang_gate $gate $nearest
+  foreach cell $sram_gate_cells {
+    $gate swapMaster [$db findMaster $cell]
+    lassign [sram_pin_timing $inst] arrival slew
+    if {$slew <= $sram_clock_slew_aim} {
+      break
+    }
+  }
+  set offset [expr {$arrival - [net_driver_arrival $nearest]}]
+
+  # Trial connections on the nets that should come closest. A net takes one
+  # SRAM gate at most, to keep the wire to distant gates off its registers.
+  set ranked {}
+  foreach net $ungated_nets {
+    if {[net_distance $net $pin_x $pin_y] <= $sram_gate_reach * $dbu && ![dict exists $sram_gate_nets [$net getName]]} {
+      lappend ranked [list [expr {abs([net_driver_arrival $net] + $offset - $target)}] [$net getName] $net]
+    }
+  }
+  set best $nearest
+  set best_error [expr {abs($arrival - $target)}]
+  foreach entry [lrange [lsort -real -index 0 [lsort -index 1 $ranked]] 0 $sram_gate_trials-1] {
+    set net [lindex $entry 2]
+    hang_gate $gate $net
+    set error [expr {abs([lindex [sram_pin_timing $inst] 0] - $target)}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best $net
+    }
+  }
+  hang_gate $gate $best
+  dict set sram_gate_nets [$best getName] [$inst getName]
+  lassign [sram_pin_timing $inst] arrival slew
+  if {$slew > $sram_clock_slew_aim} {
+    puts [format "WARNING SRAM %s: %.1f ps of slew at SS over the aim of %s ps" [$inst getName] $slew $sram_clock_slew_aim]
+  }
+  puts [format "SRAM %s: gate %s (%s) on %s; %d registers, mean %.1f ps (%.1f to %.1f); pin %.1f ps, %+.1f ps from the mean, slew %.1f ps" \
+    [$inst getName] [$gate getName] [[$gate getMaster] getName] [$best getName] $registers $target $earliest $latest \
+    $arrival [expr {$arrival - $target}] $slew]
 }
 global_connect
 detailed_placement

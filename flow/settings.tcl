@@ -133,6 +133,7 @@ set max_routing_layer M7
 set fast_libs [setting_from_env FAST_LIBS [string map {_SS_ _FF_} $slow_libs]]
 set port_buffer BUFx4_ASAP7_75t_L
 set buffer_pattern {^(BUF|INV|HB)}    ;# cells that count as a buffer at a port
+set port_buffer_reach 10              ;# um from an input pin to its buffer
 set clock_port clk
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
@@ -142,12 +143,21 @@ set clock_trunk_rule clock_trunk      ;# double spacing
 set clock_max_skew 30                 ;# ps
 set sram_clock_pin clk
 set gate_clock_pin CLK
-set sram_gate_cell ICGx5_ASAP7_75t_L    ;# about 50 ps into an SRAM clock pin at SS
+# An SRAM's gate takes the smallest of these sizes whose slew at the macro's
+# 25 fF clock pin stays within the aim at SS, 10 ps inside sign-off's 60 ps
+# clock pin limit. It hangs on the nearest of the tree nets within reach.
+set sram_gate_cells {ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+set sram_clock_slew_aim 50            ;# ps, at SS
+set sram_gate_reach 40                ;# um from the gate to a pin of the net
+set sram_gate_trials 8
 set core_insertion_limit 350          ;# ps, at SS
 set control_insertion_limit 420
-# Setup repair works on every path under 110 ps of slack. Without it the
-# slack at SS moved with each placement (+140 to +82 ps in runs 05 to 10).
-set setup_margin 110                  ;# ps
+# Setup repair works on every path under this slack at SS. Without it the
+# slack moved with each placement (+140 to +82 ps in runs 05 to 10). The
+# grade must keep release 1.3's +145.3 ps at sign-off, which reads about
+# 8 ps above the layout's own timing, and at 110 ps the repair left the
+# register counters' carry chains at +131.8 ps (run 24).
+set setup_margin 150                  ;# ps
 set hold_margin 6
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
@@ -174,6 +184,8 @@ set speed_grade [setting_from_env SPEED_GRADE 875]
 switch -- $speed_grade {
   875 {}
   1g {
+    # Release 1.4's +147.0 ps less 20 ps is the aim here, met at 110.
+    set setup_margin 110
   }
   default {
     error "unknown speed grade $speed_grade"

@@ -22,6 +22,7 @@ foreach clock [all_clocks] {
 # flop, so no clock arrives there. Such a pin is passed only where its cell
 # carries the spares' prefix and a tie cell drives it.
 source flow/settings.tcl
+source flow/common.tcl
 set block [ord::get_db_block]
 
 proc tied_spare_pin {name} {
@@ -90,6 +91,29 @@ dict for {clock limit} $limits {
     lappend failures [format "%s insertion delay %.1f ps, limit %s ps" $clock $delay $limit]
   }
 }
+
+# SRAM PINS AGAINST THEIR REGISTERS
+# Each SRAM's clock pin beside the mean arrival of the registers that launch
+# into it and capture from it, for the record.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  set arrivals {}
+  dict for {name iterm} [dict merge [register_cone $inst INPUT] [register_cone $inst OUTPUT]] {
+    lappend arrivals [get_property [[sta::db_inst_to_sta [$iterm getInst]] find_pin CLK] arrival_max_rise]
+  }
+  set pin_arrival [get_property [[sta::db_inst_to_sta $inst] find_pin $sram_clock_pin] arrival_max_rise]
+  if {![llength $arrivals] || ![string is double -strict $pin_arrival]} {
+    lappend failures "SRAM [$inst getName]: no arrival at its clock pin or its registers"
+    continue
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  puts [format "SRAM %s: clock pin %.1f ps, %d registers mean %.1f ps (%.1f to %.1f), pin less mean %+.1f ps" \
+    [$inst getName] $pin_arrival [llength $arrivals] $mean [tcl::mathfunc::min {*}$arrivals] \
+    [tcl::mathfunc::max {*}$arrivals] [expr {$pin_arrival - $mean}]]
+}
+
 foreach failure $failures {
   puts "FAIL $failure"
 }

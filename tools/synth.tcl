@@ -18,10 +18,13 @@ flow_source $::env(SYNTH_RC)
 # CELL CHOICE
 # DFFHQx4 has no scan twin, and the other Vt flops, latches and scan flops
 # are left to layout, so every register maps to a DFFHQN that the scan step
-# swaps for SDFH in place. The smallest xp cells crowd the M1 pins.
+# swaps for SDFH in place. The smallest xp cells crowd the M1 pins. The
+# full adder times its sum from its own carry output, an arc between two
+# outputs that the layout tool's timing-model writer leaves out, so a port
+# path through one read 2.4 ps optimistic in the model (run 26).
 set_dont_use {
   DFFHQx4_ASAP7_75t_* DFFLQ* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
-  SDF* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*
+  SDF* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7* FAx1_ASAP7_75t_*
 }
 
 # SOURCES

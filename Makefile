@@ -81,7 +81,7 @@ define record_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
 endef
 
-.PHONY: hold-correlation setup-correlation worst-paths hold-account cell-count leakage FORCE
+.PHONY: hold-correlation setup-correlation worst-paths sram-pins hold-account cell-count leakage FORCE
 FORCE:
 
 .PHONY: all stack synth synth-unit floorplan pdn place cts route finish eco \
@@ -236,6 +236,16 @@ worst-paths: $(WORST_PATHS_DB) scripts/worst_paths.tcl scripts/path_classes.py
 	  SPEF=$(WORST_PATHS_SPEF) CHECK_SDC=$(if $(WORST_PATHS_SPEF),$(FUNC_SDC),$(LAYOUT_SDC)) CHECK_LIBS="$(SLOW_LIBS)" \
 	  RC_SETUP=$(RC_SCRIPT) OUT_TSV=$(WORST_PATHS_DIR)/$(notdir $(WORST_PATHS_DB:.odb=.tsv)) PATH_COUNT=500)
 	$(PYTHON) scripts/path_classes.py $(WORST_PATHS_DIR)/$(notdir $(WORST_PATHS_DB:.odb=.tsv))
+
+# SRAM INPUT PINS
+# Setup at SS into each SRAM's pin groups and the hold cells in front of the
+# pins, on the final layout with the last whole sign-off run's parasitics.
+SRAM_PINS_TXT := $(CHECKS_DIR)/sram_pins.txt
+
+sram-pins: $(ECO_DB) scripts/sram_pins.tcl
+	$(call layout,scripts/sram_pins.tcl,$(CHECKS_DIR)/sram_pins.log,IN_DB=$(ECO_DB) SPEF=$(SIGNOFF_DIR)/parasitics/SS.spef \
+	  CHECK_SDC=$(FUNC_SDC) CHECK_LIBS="$(SLOW_LIBS)" RC_SETUP=$(RC_SCRIPT) OUT_TXT=$(SRAM_PINS_TXT))
+	@cat $(SRAM_PINS_TXT)
 
 # HOLD ACCOUNT
 # Every hold cell of the final layout by the stage that inserted it, the mode

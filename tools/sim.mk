@@ -67,6 +67,12 @@ bench-poppy:
 	$(POPPY) sim $(POPPY_FLAGS) --seed $(SEED) $(SIM_SOURCES) +test=$(TEST) +seed=$(SEED) +period_ns=$(SIM_PERIOD) \
 	  > $(SIM_BUILD)/poppy/$(TEST).log 2>&1; $(call poppy_verdict,$(SIM_BUILD)/poppy/$(TEST).log)
 
+# $(call simulate_bench,RTL FILES) runs the bench in four states on a copy of
+# the RTL, with the models and the bench of the run above; plusargs follow it.
+# The bench's own failure ends the run with exit 0, so the caller reads the
+# last line as well.
+simulate_bench = $(POPPY) sim $(POPPY_FLAGS) --seed $(SEED) $(1) $(SIM_MODELS) $(SIM_TB)
+
 # The bench cannot set the block's state, so a random start state comes from
 # the simulator: here the block runs in two states from random flop values,
 # checked against a four-state run. START is random:N, 1 (all ones) or 0 (all

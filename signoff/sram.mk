@@ -53,11 +53,16 @@ sram-shares-table: $(SRAM_GRADES:%=$(SRAM_DIR)/workload_%.pass) scripts/sram_sha
 # bench built on the copy. An edit that changes nothing stops the build.
 SRAM_MUTANT_DIR := $(BUILD)/sram_mutants
 
+# $(call copy_mutant,NAME) starts the mutant's copy of rtl/, and
+# $(call edit_mutant,NAME,FILE,SED SCRIPT) edits one file of it.
+mutant_rtl  = $(SIM_RTL:rtl/%=$(SRAM_MUTANT_DIR)/$(1)/rtl/%)
+copy_mutant = rm -rf $(SRAM_MUTANT_DIR)/$(1) && mkdir -p $(SRAM_MUTANT_DIR)/$(1) && cp -r rtl $(SRAM_MUTANT_DIR)/$(1)/rtl
+edit_mutant = sed -i -f $(3) $(SRAM_MUTANT_DIR)/$(1)/rtl/$(2) && \
+  { ! cmp -s rtl/$(2) $(SRAM_MUTANT_DIR)/$(1)/rtl/$(2) || { echo "mutant $(1): $(3) changes nothing"; false; }; }
+
 # $(call run_mutant,NAME,FILE,SED SCRIPT) builds the mutant and runs the workload.
-run_mutant = rm -rf $(SRAM_MUTANT_DIR)/$(1) && mkdir -p $(SRAM_MUTANT_DIR)/$(1) && cp -r rtl $(SRAM_MUTANT_DIR)/$(1)/rtl && \
-  sed -i -f $(3) $(SRAM_MUTANT_DIR)/$(1)/rtl/$(2) && \
-  { ! cmp -s rtl/$(2) $(SRAM_MUTANT_DIR)/$(1)/rtl/$(2) || { echo "mutant $(1): $(3) changes nothing"; false; }; } && \
-  { $(VERILATOR) $(VERILATOR_FLAGS) --Mdir $(SRAM_MUTANT_DIR)/$(1)/verilator $(SIM_RTL:rtl/%=$(SRAM_MUTANT_DIR)/$(1)/rtl/%) \
+run_mutant = $(call copy_mutant,$(1)) && $(call edit_mutant,$(1),$(2),$(3)) && \
+  { $(VERILATOR) $(VERILATOR_FLAGS) --Mdir $(SRAM_MUTANT_DIR)/$(1)/verilator $(call mutant_rtl,$(1)) \
       $(SIM_MODELS) $(SIM_TB) > $(SRAM_MUTANT_DIR)/$(1)/verilator.log 2>&1 \
     || { tail -20 $(SRAM_MUTANT_DIR)/$(1)/verilator.log; false; }; } && \
   $(call bench_verdict,$(SRAM_MUTANT_DIR)/$(1)/verilator/V$(SIM_TOP),+test=workload +period_ns=$(SIM_PERIOD),$(SRAM_MUTANT_DIR)/$(1)/workload.log)

@@ -49,8 +49,8 @@ sram-shares-table: $(SRAM_GRADES:%=$(SRAM_DIR)/workload_%.pass) scripts/sram_sha
 	  --log-1g $(SRAM_DIR)/workload_1g.log
 
 # SRAM CHECKS ON BAD INPUTS
-# A mutant is a copy of rtl/ with one file edited by a sed script, and the
-# bench built on the copy. An edit that changes nothing stops the build.
+# A mutant is a copy of rtl/ with one or two files edited by sed scripts,
+# and the bench built on the copy. An edit that changes nothing stops it.
 SRAM_MUTANT_DIR := $(BUILD)/sram_mutants
 
 # $(call copy_mutant,NAME) starts the mutant's copy of rtl/, and
@@ -70,8 +70,8 @@ run_mutant = $(call copy_mutant,$(1)) && $(call edit_mutant,$(1),$(2),$(3)) && \
 # The stale read takes the shadow's word for the checker one cycle late and
 # raises its valid one cycle late too. The checker waits for that valid, so
 # only the word is wrong, and only because the wrapper turns it unknown. With
-# the wrapper's select taken out the same mutant passes the bench, since the
-# macro model keeps its word behind the gate.
+# the wrapper's select taken out the same mutant passes the workload run,
+# since the macro model keeps its word behind the gate.
 sram-checks-fail: $(SRAM_GRADES:%=$(SRAM_DIR)/workload_%.pass) scripts/sram_shares.py
 	$(call expect_failure,sram-gate-open,$(call run_mutant,gate_open,qex_sram.sv,$(BAD_INPUTS)/sram_gate_open.sed),clock_gate_closed)
 	$(call expect_failure,sram-stale-read,$(call run_mutant,stale_read,qex_shadow.sv,$(BAD_INPUTS)/sram_stale_read.sed),BENCH FAIL test=workload)
@@ -79,3 +79,33 @@ sram-checks-fail: $(SRAM_GRADES:%=$(SRAM_DIR)/workload_%.pass) scripts/sram_shar
 	  $(PYTHON) scripts/sram_shares.py --table $(DEMO_DIR)/sram_wrong_share.tsv --log-875 $(SRAM_DIR)/workload_875.log \
 	  --log-1g $(SRAM_DIR)/workload_1g.log,FAIL u_cmdtab.u_table at 875 MHz)
 	@echo "every SRAM check fails on its bad input"
+
+# STALE READ IN FOUR STATES
+# The runs above are two-state, where the wrapper's unknown word takes a
+# random value. Here the stale read runs in four states, where it stays
+# unknown. With the wrapper's select the workload run fails, because the
+# error log's level reads unknown. Without it the workload run passes: only
+# 2 of its 912 checker reads meet another access to the same bank in the
+# next cycle, and neither changes the word. The ids run has 82 changed words
+# and fails on the LBA counters, so that run is held to fail instead. These
+# outcomes are those of seed 1.
+SRAM_FOUR_STATE_ARGS = +seed=$(SEED) +period_ns=$(SIM_PERIOD)
+
+# $(call run_four_state,NAME,TEST) runs one test of the bench on the mutant's copy.
+run_four_state = $(call bench_verdict,$(call simulate_bench,$(call mutant_rtl,$(1))),+test=$(2) $(SRAM_FOUR_STATE_ARGS),$(SRAM_MUTANT_DIR)/$(1)/$(2).log)
+
+.PHONY: sram-checks-four-state
+
+sram-checks-four-state:
+	@$(call copy_mutant,stale_read_x) && $(call edit_mutant,stale_read_x,qex_shadow.sv,$(BAD_INPUTS)/sram_stale_read.sed)
+	$(call expect_failure,sram-stale-read-x,$(call run_four_state,stale_read_x,workload),BENCH FAIL test=workload)
+	@$(call copy_mutant,stale_read_unmasked) && \
+	  $(call edit_mutant,stale_read_unmasked,qex_shadow.sv,$(BAD_INPUTS)/sram_stale_read.sed) && \
+	  $(call edit_mutant,stale_read_unmasked,qex_sram.sv,$(BAD_INPUTS)/sram_read_unmasked.sed)
+	@if { $(call run_four_state,stale_read_unmasked,workload); } > $(DEMO_DIR)/sram-stale-read-unmasked.log 2>&1; then \
+	  echo "sram-stale-read-unmasked: passes the workload run, as recorded: $$(grep -m1 'read LBAs judged' $(SRAM_MUTANT_DIR)/stale_read_unmasked/workload.log)"; \
+	else \
+	  echo "sram-stale-read-unmasked: no longer passes the workload run, see $(DEMO_DIR)/sram-stale-read-unmasked.log"; exit 1; \
+	fi
+	$(call expect_failure,sram-stale-read-unmasked-ids,$(call run_four_state,stale_read_unmasked,ids),BENCH FAIL test=ids)
+	@echo "the stale read fails the bench in four states, with and without the unknown select"

@@ -3,8 +3,8 @@ source [file join [file dirname [info script]] load_layout.tcl]
 # PORT TIMING
 # Each input's setup and hold against the clock port, and each output's
 # clock to output, as a timing model states them: delays count from the port
-# pins, after the SDC's drivers, and leave out uncertainty. Every line
-# carries the slews and load at which the model is looked up. An input whose
+# pins, after the SDC's drivers, and leave out uncertainty and CRPR. Every
+# line carries the slews and load at which the model is looked up. An input whose
 # every path ends at a set_max_delay is only listed as bounded.
 set clock_port [get_ports clk]
 set picoseconds 1e12
@@ -33,6 +33,15 @@ set inputs [lsort [lmap port [get_ports -filter "direction == input"] {get_full_
 set outputs [lsort [lmap port [get_ports -filter "direction == output"] {get_full_name $port}]]
 set untimed {}
 
+# CRPR OFF
+# The port delays refer to a register's clock pin inside the block, so with
+# CRPR on each path gets a credit for the clock path that it shares with that
+# register. The credit differs between start points and reorders the paths:
+# the worst hold path to an output need not be its earliest. A model states
+# the earliest and latest arrival from clk and has no such credit, so the
+# paths are ranked without it.
+set sta_crpr_enabled 0
+
 # INPUTS
 foreach name $inputs {
   if {$name eq "clk"} continue
@@ -50,9 +59,9 @@ foreach name $inputs {
         set data [expr {[[lindex $points end] arrival] - [[lindex $points 0] arrival]}]
         set latency [expr {[$end target_clk_arrival] - [$end target_clk_time] - [dict get $clock_pin $delay]}]
         if {$kind eq "setup"} {
-          set value [expr {$data - $latency + [$end margin] - [$end check_crpr]}]
+          set value [expr {$data - $latency + [$end margin]}]
         } else {
-          set value [expr {$latency - $data + [$end margin] - [$end check_crpr]}]
+          set value [expr {$latency - $data + [$end margin]}]
         }
         if {$worst eq "" || $value > $worst} {
           set worst $value

@@ -368,7 +368,7 @@ CI_DIR             := $(BUILD)/ci
 CI_SIGNOFF_THREADS := 8
 CI_FLOW_THREADS    := 6
 CI_SIGNOFF_STEPS   := ci-signoff
-CI_FLOW_STEPS      := bench-random-starts sram-shares ci-flow floorplan-check equivalence early ci-1g
+CI_FLOW_STEPS      := bench-random-starts sram-shares sram-checks-four-state ci-flow floorplan-check equivalence early ci-1g
 CI_STEPS           := $(CI_SIGNOFF_STEPS) $(CI_FLOW_STEPS)
 
 # Each step is a make of its own, with its output in build/ci/STEP.log. The

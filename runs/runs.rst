@@ -288,6 +288,40 @@ reached sign-off.
      - 9,631, 9,699
      - 54,900, 56,113 at sign-off
      - ``23-release-2.0.rst``
+   * - 24 SRAM gates at their registers' mean
+     - before c4975fc (working build)
+     - sign-off ``--only slack,electrical`` of both grades
+     - +131.8, +141.7
+     - 0
+     - +7.1, +7.0
+     - 0
+     - 0
+     - not counted
+     - hold cells 2,220, 2,395
+     - ``24-sram-gates-at-register-mean.rst``
+   * - 25 875 MHz setup margin 150 ps
+     - before c4975fc (working build)
+     - final layout of the 875 MHz grade, layout timing only
+     - +172.4 (layout, sign-off's parasitics)
+     - 0
+     - not timed
+     - 0
+     - 0
+     - not counted
+     - 54,769 (eco)
+     - ``25-875-setup-margin.rst``
+   * - 26 timing models, FAx1 out, port buffers
+     - 354566f (working build)
+     - sign-off ``--only slack,electrical`` and ``make handoff-check`` of
+       both grades, PASS
+     - +176.8, +139.0
+     - 0
+     - +7.1, +7.0
+     - 0
+     - 0
+     - 9,623, 9,678 (layout)
+     - 54,722, 55,158 (eco, layout's count)
+     - ``26-timing-models.rst``
 
 Closed and open
 ---------------

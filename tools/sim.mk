@@ -16,19 +16,25 @@ SIM_SOURCES := $(SIM_RTL) $(SIM_MODELS) $(SIM_TB)
 SIM_TOP     := nvme_qex_tb
 
 VERILATOR       ?= verilator
-VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+VERILATOR_FLAGS := --cc --exe --main --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                    --x-initial unique --x-assign unique --output-split-cfuncs 1000 \
                    --top-module $(SIM_TOP) -j $(SIM_THREADS) --threads 1
 SIM_BINARY      := $(SIM_BUILD)/verilator/V$(SIM_TOP)
+
+# $(call build_bench,FOLDER,SOURCES,LOG) verilates the sources into the folder
+# and compiles the bench there, its long processes without optimisation.
+BUILD_BENCH := tools/compile_bench.py
+build_bench = $(VERILATOR) $(VERILATOR_FLAGS) --Mdir $(1) $(2) > $(3) 2>&1 && \
+  $(PYTHON) $(BUILD_BENCH) --folder $(1) --prefix V$(SIM_TOP) --jobs $(SIM_THREADS) >> $(3) 2>&1
 
 POPPY       ?= poppy
 POPPY_FLAGS := --timescale 1ns/1ps --top $(SIM_TOP) --threads 1 --build-threads $(SIM_THREADS)
 
 .PHONY: bench bench-one bench-poppy bench-random-start bench-random-starts model-vectors
 
-$(SIM_BINARY): $(SIM_SOURCES) tools/sim.mk design.json
+$(SIM_BINARY): $(SIM_SOURCES) tools/sim.mk $(BUILD_BENCH) design.json
 	@mkdir -p $(@D)
-	$(VERILATOR) $(VERILATOR_FLAGS) --Mdir $(@D) $(SIM_SOURCES) > $(SIM_BUILD)/verilator.log 2>&1 \
+	$(call build_bench,$(@D),$(SIM_SOURCES),$(SIM_BUILD)/verilator.log) \
 	  || { tail -40 $(SIM_BUILD)/verilator.log; exit 1; }
 
 # Every entry of the bench's plusargs in design.json, one run each, from the

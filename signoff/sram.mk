@@ -28,9 +28,9 @@ bench_verdict = $(1) $(2) > $(3) 2>&1; status=$$?; \
     false; \
   fi
 
-$(SRAM_BINARY): $(SIM_SOURCES) $(SRAM_MONITOR) tools/sim.mk design.json
+$(SRAM_BINARY): $(SIM_SOURCES) $(SRAM_MONITOR) tools/sim.mk $(BUILD_BENCH) design.json
 	@mkdir -p $(@D)
-	$(VERILATOR) $(VERILATOR_FLAGS) --Mdir $(@D) $(SIM_SOURCES) $(SRAM_MONITOR) > $(SRAM_DIR)/verilator.log 2>&1 \
+	$(call build_bench,$(@D),$(SIM_SOURCES) $(SRAM_MONITOR),$(SRAM_DIR)/verilator.log) \
 	  || { tail -40 $(SRAM_DIR)/verilator.log; exit 1; }
 
 # The log is written beside the stamp, so that a failed run keeps it.
@@ -62,8 +62,8 @@ edit_mutant = sed -i -f $(3) $(SRAM_MUTANT_DIR)/$(1)/rtl/$(2) && \
 
 # $(call run_mutant,NAME,FILE,SED SCRIPT) builds the mutant and runs the workload.
 run_mutant = $(call copy_mutant,$(1)) && $(call edit_mutant,$(1),$(2),$(3)) && \
-  { $(VERILATOR) $(VERILATOR_FLAGS) --Mdir $(SRAM_MUTANT_DIR)/$(1)/verilator $(call mutant_rtl,$(1)) \
-      $(SIM_MODELS) $(SIM_TB) > $(SRAM_MUTANT_DIR)/$(1)/verilator.log 2>&1 \
+  { $(call build_bench,$(SRAM_MUTANT_DIR)/$(1)/verilator,$(call mutant_rtl,$(1)) \
+      $(SIM_MODELS) $(SIM_TB),$(SRAM_MUTANT_DIR)/$(1)/verilator.log) \
     || { tail -20 $(SRAM_MUTANT_DIR)/$(1)/verilator.log; false; }; } && \
   $(call bench_verdict,$(SRAM_MUTANT_DIR)/$(1)/verilator/V$(SIM_TOP),+test=workload +period_ns=$(SIM_PERIOD),$(SRAM_MUTANT_DIR)/$(1)/workload.log)
 

@@ -360,13 +360,15 @@ floorplan-check: $(PLACE_DB)
 
 # CI branches
 # The sign-off checks of the RTL and the flow run side by side on the 15
-# cores. The sign-off command builds the bench two or three times (bench,
-# coverage, mutants) on 4 cores each, so its branch gets 8 threads. The flow
-# branch takes 6: the 875 MHz grade's flow through placement and its checks,
-# then the 1 GHz grade's.
+# cores. The sign-off command builds the bench three times (bench, coverage,
+# mutants), and each build spends about 13 minutes compiling the locked
+# bench's main process with optimisation (run 27). With 12 jobs the three
+# builds run side by side instead of one after another. The flow branch takes
+# the other 3: the SRAM shares, the 875 MHz grade's flow through placement and
+# its checks, then the 1 GHz grade's.
 CI_DIR             := $(BUILD)/ci
-CI_SIGNOFF_THREADS := 8
-CI_FLOW_THREADS    := 6
+CI_SIGNOFF_THREADS := 12
+CI_FLOW_THREADS    := 3
 CI_SIGNOFF_STEPS   := ci-signoff
 CI_FLOW_STEPS      := bench-random-starts sram-shares sram-checks-four-state ci-flow floorplan-check equivalence early ci-1g
 CI_STEPS           := $(CI_SIGNOFF_STEPS) $(CI_FLOW_STEPS)

@@ -7,15 +7,14 @@ carries four copies, each beside its own PCIe controller. These notes say
 what the chip team must do to place, time and feed the copies, and what it
 may rely on. The behaviour at the ports is in the interface specification.
 
-Every figure names the run that made it. Release 2.0 (revision B) is
-signed off by run 22; its figures are in the next section. The later
-sections keep the figures of release 1.2 (run 12) and of the 1 GHz grade of
-release 1.4 (run 17) where revision B does not change them: pins, pin
-order, outline, bumps, stack, modes and resets are the same in every
-release since 1.1.
+Every figure names the run that made it. Release 2.1 is signed off by run
+28; its figures are in the next section. The later sections keep the
+figures of release 1.2 (run 12) and of the 1 GHz grade of release 1.4 (run
+17) where revision B does not change them: pins, pin order, outline, bumps,
+stack, modes and resets are the same in every release since 1.1.
 
-Revision B (release 2.0)
-------------------------
+Revision B (releases 2.0 and 2.1)
+---------------------------------
 
 Revision B carries release 1.3's function (the CHECK register, whose reset
 value gives release 1.2's behaviour) in the RTL at both grades, and both
@@ -26,13 +25,18 @@ order (``make handoff-check`` compares it with a table written from release
 The timing models are new, since the netlists and placements are, so each
 grade must be timed from its own views.
 
-SRAM clock gates. Each SRAM is clocked through a clock gate of its own
-(ICGx5 in the layout), enabled by the SRAM's chip enable and opened by
-``scan_en``. The gate stands beside the SRAM's clock pin and hangs on the
-register tree where a clock buffer stood before, so the SRAMs' clock pins
-are sinks of ``core_clk`` like any register, and the insertion delay below
-includes them. An idle SRAM gets no clock edge, which is where the power
-falls. The SRAMs' contents are undefined after scan shift, as before.
+SRAM clock gates. Each SRAM is clocked through a clock gate of its own,
+enabled by the SRAM's chip enable and opened by ``scan_en``. The gate stands
+beside the SRAM's clock pin. Since release 2.1 the clock-tree stage hangs it
+on the leaf net of the register tree that brings the pin nearest the mean
+arrival at SS of the registers that launch into the SRAM and capture from
+it, and sizes it (ICGx6p67DC) so that the pin's slew stays under 50 ps at
+SS. In release 2.0 the gate hung on the net above the nearest leaf buffer,
+which put the 1 GHz bank 1 clock 45 to 90 ps after its registers. The SRAMs'
+clock pins are sinks of ``core_clk`` like any register, and the insertion
+delay below includes them. An idle SRAM gets no clock edge, which is where
+the power falls. The SRAMs' contents are undefined after scan shift, as
+before.
 
 Spare cells. Each grade holds 264 spare cells in 24 clusters on a 33.6 um
 lattice, so that no standard-cell site lies more than 24 um from a cluster.
@@ -48,15 +52,16 @@ into the nearest of the shortest chains, so that the chains stay within one
 flop, and the shift simulation is run again.
 
 ================================  =================  =================
-figure, at SS unless named        875 MHz (run 22)   1 GHz (run 22)
+figure, at SS unless named        875 MHz (run 28)   1 GHz (run 28)
 ================================  =================  =================
-power, workload run               26.12 mW           27.22 mW
+power, workload run               25.96 mW           27.98 mW
 of it, nine SRAMs                 15.16 mW           15.23 mW
-static drop VDD, VSS              1.37%, 1.46%       1.38%, 1.47%
-insertion delay, core, latest     299.4 ps           316.8 ps
-insertion delay, SRAM clock pins  250.3 to 284.1 ps  229.9 to 316.8 ps
-port skew                         11.4 ps            13.3 ps
-hold at FF, both modes            +6.8, +6.8 ps      +6.6, +6.6 ps
+static drop VDD, VSS              1.37%, 1.45%       1.38%, 1.53%
+insertion delay, core, latest     287.3 ps           287.2 ps
+insertion delay, SRAM clock pins  266.2 to 282.9 ps  269.7 to 278.1 ps
+SRAM pins less their registers    -6.9 to +9.5 ps    -4.4 to +5.6 ps
+port skew                         8.5 ps             8.9 ps
+hold at FF, both modes            +7.1, +7.1 ps      +7.0, +7.0 ps
 ================================  =================  =================
 
 The block's static drop is the share of the 3% that it takes, so the chip
@@ -131,6 +136,20 @@ view                        content
 ``stack/``                  the reduced technology LEF and the script that
                             derives it
 ==========================  ==================================================
+
+The timing models state each input's setup and hold and each output's
+early and late clock to output, all from the ``clk`` pin, without
+uncertainty and without credit for clock reconvergence, since the chip's
+registers share no clock path with the block's. ``make handoff-check``
+compares every arc with flat timing of the routed layout and allows 2 ps of
+optimism and 10 ps of pessimism. Two rules of the flow keep the models
+within that bound. Every input has its buffer within 10 um of the pin, since
+the model drives the pin with an ideal ramp and a long wire behind the pin
+would then time differently from the chip's driver (2.3 ps of hold at
+``rd_tuser[12]`` in release 2.0). No cell has a timing arc between two
+outputs, since the writer does not follow such an arc, so synthesis uses no
+full adder (2.7 ps of setup at the 1 GHz ``rd_tvalid`` in release 2.0). The
+results of release 2.1 are in run 29.
 
 The SDC views set the port delays against the clock pin of the register
 nearest the mean clock arrival, so they serve the netlist and not the timing

@@ -452,7 +452,15 @@ per-SRAM clock buffer stood before. The RTL's gate (ICGx2) drives the
 macro's 25 fF clock pin in about 80 ps at SS, which put the command table's
 clock at 332 ps against the 350 ps limit in the first layout (run 21), so the flow
 swaps each SRAM gate to ICGx5 (about 50 ps), and the latest sink is then
-302.8 ps.
+302.8 ps. Where that gate stood mattered more than its size. Hung above the
+nearest leaf buffer, the 1 GHz bank 1 clock landed 45 to 90 ps after the
+registers that feed it, and hold cells for the macro's 50 ps hold then
+lengthened its address paths by 320 ps at SS (run 22). Since release 2.1
+each gate hangs on the tree net that brings its macro's pin nearest the mean
+arrival at SS of the registers that launch into and capture from the macro,
+found by trial connections, and takes the smallest size whose slew at the
+pin stays within 50 ps at SS, 10 ps inside sign-off's clock pin limit
+(ICGx6p67DC at both grades, run 24).
 
 Read data. The SRAM's read data are valid in the cycle after an enabled edge
 only, as before. Behind the gate the macro gets no edge in an idle cycle and

@@ -484,3 +484,8 @@ A slow model written with ``set_driving_cell`` left in was identical to the
 view, so this layout tool's model writer already ignores the drivers. The
 view writer still leaves them out, so that a tool that counts the driver of
 ``clk`` into every arc cannot shift the views.
+
+The table above is release 1.2's (run 12). In release 2.1 the models of both
+grades lie within 0.25 ps of flat timing on the optimistic side and within
+1.38 ps on the pessimistic side at every corner, and the flat timing now
+ranks paths without clock reconvergence credit (runs 26 and 29).

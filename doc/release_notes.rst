@@ -2,7 +2,7 @@ Release notes
 =============
 
 Releases 1.0 to 1.3 are the 875 MHz grade, release 1.4 adds the 1 GHz
-grade, and release 2.0 is revision B of both. Each release's figures come
+grade, and releases 2.0 and 2.1 are revision B of both. Each release's figures come
 from the run that the text names; the records are in ``runs/``. Main builds
 only the latest revision. An earlier release is rebuilt from its own
 commit, in a clone with an empty build folder:
@@ -18,7 +18,37 @@ release    commit     rebuilt by
 1.4        ddfb9f1    ``make signoff`` (releases 1.2 and 1.3, and the 1 GHz
                       grade)
 2.0        aca3854    ``make signoff`` (both grades of revision B)
+2.1        34d4ebe    ``make signoff`` (both grades of revision B)
 =========  =========  ==========================================================
+
+Release 2.1
+-----------
+
+Release 2.1 is commit 34d4ebe and lays out both grades of revision B
+again from synthesis, with the same RTL function, outline, macro plan,
+bumps, pins, pin order and spares plan, and the same locked bench.
+
+* Each SRAM's clock gate hangs on the tree net that brings the macro's clock
+  pin nearest the mean arrival at SS of the registers around it, and is sized
+  for the pin's slew (ICGx6p67DC). Every SRAM pin lies within 10 ps of its
+  registers' mean at both grades. At 1 GHz the bank address paths of release
+  2.0 go from +96.9 to +225.2 ps, and setup at SS from +97.7 to +139.0 ps
+  (runs 24 and 28).
+* The 875 MHz grade repairs setup below 150 ps, and keeps +176.8 ps at SS
+  against release 1.3's +145.3 ps (run 25).
+* Every input has its buffer beside the pin, and synthesis uses no full
+  adder, whose carry-to-sum arc the model writer skips. The hand-off check's
+  flat timing ranks paths without clock reconvergence credit. The SS, TT and
+  FF timing models of both grades now lie within the check's bounds (run 26).
+* Hold cells fall from 2,052 to 1,917 and from 2,671 to 2,051. Power at SS is
+  25.96 and 27.98 mW, and the static drop at most 1.53% (run 28).
+* Our own bench builds compile the bench's long main process without
+  optimisation, so the SRAM share count builds in about 100 s instead of 730
+  s (run 27). A four-state run of the SRAM stale-read copies is in CI.
+* Runs 28 (``make signoff`` with ``--record`` from a clean clone) and 29
+  (``--release``) give SIGNOFF PASS for both configurations with every own
+  check passing, and ``make handoff-check`` passes every view of both
+  grades. CI alone on the release commit passes in 882 s (run 29).
 
 Release 2.0
 -----------

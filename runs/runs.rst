@@ -322,10 +322,44 @@ reached sign-off.
      - 9,623, 9,678 (layout)
      - 54,722, 55,158 (eco, layout's count)
      - ``26-timing-models.rst``
+   * - 27 bench build and CI time
+     - 6f40099, 11c6bd9
+     - our bench builds, SRAM mutants in four states, CI alone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``27-ci-bench-build.rst``
+   * - 28 release 2.1, ``--record``
+     - 354566f
+     - sign-off of both grades, PASS
+     - +176.8, +139.0
+     - 0
+     - +7.1, +7.0
+     - 0
+     - 0
+     - 9,653, 9,708
+     - 55,073, 55,509 (264 spares each)
+     - ``28-release-2.1-signoff.rst``
+   * - 29 release bars, 2.1
+     - f7606e3, 34d4ebe
+     - sign-off of both grades with ``--release``, PASS; every hand-off
+       check PASS
+     - +176.8, +139.0
+     - 0
+     - +7.1, +7.0
+     - 0
+     - 0
+     - 9,653, 9,708
+     - 55,073, 55,509
+     - ``29-release-2.1.rst``
 
 Closed and open
 ---------------
 
 The state of each target is in the README. What each run left open is in
-its record, and what is still open stands in ``signoff/pending`` and
-``tb/pending``.
+its record, and what is still open stands in ``tb/pending``, below the
+locked row.

@@ -565,9 +565,11 @@ that covers the case.
      - Not changed in the RTL. The bench runs in Verilator, where an
        assigned unknown becomes a fixed random value for the run
        (``--x-assign unique``), so a late capture reads a wrong word. The
-       late-read copy fails the bench. A four-state run of the same copy is
-       not made, and stays listed.
-     - ``make sram-checks-fail``; README, open items
+       late-read copy fails the bench. In a four-state run (release 2.1)
+       it fails too, at cycle 502, because the register read checks
+       ``$isunknown``; without the unknown select the workload run passes
+       and six other runs fail.
+     - ``make sram-checks-fail``, ``make sram-checks-four-state`` (run 27)
    * - 56
      - The power workload's activity would rest on unknown read data.
      - medium

@@ -118,6 +118,12 @@ mostly leakage of the larger SLVT share that setup repair chose once the
 adders were built without FAx1. The worst VSS point at 1 GHz is a clock gate
 on the west edge (9.66 mV at x = 0.6 um), as in release 2.0.
 
+The own clock-slew check at SS reads at most 47.8 and 47.5 ps at any register
+or SRAM clock pin, against sign-off's 60 ps. The slowest clock tree pin of
+the 875 MHz grade is now an SRAM gate's input (78.1 ps at bank 5's gate),
+since each gate hangs on a leaf net up to 40 um away; no limit binds that
+pin, and release 2.0's slowest tree pin read 86.9 ps.
+
 At 875 MHz the SRAM pins carry 139 more hold cells than in release 2.0,
 because their clocks no longer lead their registers (run 24), and the grade
 as a whole carries 135 fewer.

@@ -83,6 +83,7 @@ setup at SS                       +156.9 ps               +176.8 ps
 hold at FF, func and scan shift   +6.8, +6.8 ps           +7.1, +7.1 ps
 hold cells (SRAM input pins)      2,052 (593)             1,917 (732)
 insertion, core and control       299.4, 289.2 ps         287.3, 277.6 ps
+insertion at the SRAM clock pins  250.3 to 284.1 ps       266.2 to 282.9 ps
 SRAM clock pins less their mean   -42 to -8 ps            -6.9 to +9.5 ps
 port skew                         11.4 ps                 8.5 ps
 power at SS (SRAMs)               26.12 mW (15.16)        25.96 mW (15.16)
@@ -101,6 +102,7 @@ setup at SS                       +97.7 ps                +139.0 ps
 hold at FF, func and scan shift   +6.6, +6.6 ps           +7.0, +7.0 ps
 hold cells (SRAM input pins)      2,671 (1,199)           2,051 (814)
 insertion, core and control       316.8, 275.7 ps         287.2, 278.6 ps
+insertion at the SRAM clock pins  229.9 to 316.8 ps       269.7 to 278.1 ps
 SRAM clock pins less their mean   up to +45 ps            -4.4 to +5.6 ps
 port skew                         13.3 ps                 8.9 ps
 power at SS (SRAMs)               27.22 mW (15.23)        27.98 mW (15.23)
@@ -109,6 +111,9 @@ cells: design, spares             55,849, 264             55,245, 264
 cell area                         9,699 um2               9,708 um2
 SLVT share                        3.7%                    6.5%
 ================================  ======================  ======================
+
+CI alone, which covers both grades, took 1,707 s on release 2.0 and 882 s
+on release 2.1 (runs 23 and 29).
 
 Both grades meet every target of release 2.1: setup at SS at least +145.3
 and +127.0 ps, hold at FF at least +5 ps in both modes, hold cells under

@@ -39,10 +39,11 @@ setup at SS, sign-off                  +156.9 ps     +131.8 ps     +97.7 ps     
 hold at FF, both modes                 +6.8 ps       +7.1 ps       +6.6 ps       +7.0 ps
 hold cells                             2,052         2,220         2,671         2,395
 of them, SRAM input pin class          593           897           1,199         1,025
-SRAM clock pins at SS, less the mean   -42 to -8 ps  -6 to +12 ps  up to +45 ps  -3 to +6 ps
+SRAM clock pins at SS, less the mean   -36 to -3 ps  -6 to +12 ps  -40 to +44 ps -3 to +6 ps
 =====================================  ============  ============  ============  ============
 
-Hold cells by path class come from ``scripts/hold_accounting.py`` (FF, the
+The release 2.0 spreads were measured on run 22's layouts with the same
+report of the insertion-delay check. Hold cells by path class come from ``scripts/hold_accounting.py`` (FF, the
 run's own sign-off parasitics). At 1 GHz the class of run 22 is gone from
 the worst 500 endpoints: the address pins of banks 1 and 3 went from +96.9
 and +108.0 ps to +259.7 and +260.0 ps at SS, and their hold cells from 28
@@ -59,7 +60,7 @@ At 875 MHz two things got worse:
   works only on paths under 110 ps of slack, so a path at +124 ps in the
   layout is left as it comes. Run 25 raises the margin.
 * Hold cells rose from 2,052 to 2,220, all of it on the SRAM input pins (593
-  to 897). In release 2.0 the 875 MHz SRAM pins were 8 to 42 ps early at SS,
+  to 897). In release 2.0 the 875 MHz SRAM pins were 3 to 36 ps early at SS,
   which spared the macros' 50 ps hold. At their registers' mean the data
   paths into the pins need the full 50 ps plus uncertainty at FF. This is
   the price of the rule at this grade; run 26 counts it again on the final

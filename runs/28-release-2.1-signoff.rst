@@ -41,8 +41,9 @@ bank 6              -4.3 ps (268.4 ps)    -1.6 ps (269.8 ps)
 bank 7              +6.2 ps (279.7 ps)    -2.1 ps (269.7 ps)
 ==================  ====================  ====================
 
-In release 2.0 the pins lay 8 to 42 ps before their registers at 875 MHz
-and up to 45 ps after them at 1 GHz (run 22).
+On run 22's layouts the same report gives 3.3 to 35.8 ps before the
+registers at 875 MHz, and from 40.1 ps before (bank 7) to 44.1 ps after
+(bank 3) at 1 GHz.
 
 The path class of run 22
 ------------------------
@@ -84,7 +85,7 @@ hold at FF, func and scan shift   +6.8, +6.8 ps           +7.1, +7.1 ps
 hold cells (SRAM input pins)      2,052 (593)             1,917 (732)
 insertion, core and control       299.4, 289.2 ps         287.3, 277.6 ps
 insertion at the SRAM clock pins  250.3 to 284.1 ps       266.2 to 282.9 ps
-SRAM clock pins less their mean   -42 to -8 ps            -6.9 to +9.5 ps
+SRAM clock pins less their mean   -35.8 to -3.3 ps        -6.9 to +9.5 ps
 port skew                         11.4 ps                 8.5 ps
 power at SS (SRAMs)               26.12 mW (15.16)        25.96 mW (15.16)
 static drop at SS, VDD and VSS    1.37%, 1.46%            1.37%, 1.45%
@@ -103,7 +104,7 @@ hold at FF, func and scan shift   +6.6, +6.6 ps           +7.0, +7.0 ps
 hold cells (SRAM input pins)      2,671 (1,199)           2,051 (814)
 insertion, core and control       316.8, 275.7 ps         287.2, 278.6 ps
 insertion at the SRAM clock pins  229.9 to 316.8 ps       269.7 to 278.1 ps
-SRAM clock pins less their mean   up to +45 ps            -4.4 to +5.6 ps
+SRAM clock pins less their mean   -40.1 to +44.1 ps       -4.4 to +5.6 ps
 port skew                         13.3 ps                 8.9 ps
 power at SS (SRAMs)               27.22 mW (15.23)        27.98 mW (15.23)
 static drop at SS, VDD and VSS    1.38%, 1.47%            1.38%, 1.53%

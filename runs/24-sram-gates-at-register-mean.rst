@@ -39,11 +39,12 @@ setup at SS, sign-off                  +156.9 ps     +131.8 ps     +97.7 ps     
 hold at FF, both modes                 +6.8 ps       +7.1 ps       +6.6 ps       +7.0 ps
 hold cells                             2,052         2,220         2,671         2,395
 of them, SRAM input pin class          593           897           1,199         1,025
-SRAM clock pins at SS, less the mean   -36 to -3 ps  -6 to +12 ps  -40 to +44 ps -3 to +6 ps
+SRAM pins at SS less the mean, ps      -36 to -3     -6 to +12     -40 to +44    -3 to +6
 =====================================  ============  ============  ============  ============
 
 The release 2.0 spreads were measured on run 22's layouts with the same
-report of the insertion-delay check. Hold cells by path class come from ``scripts/hold_accounting.py`` (FF, the
+report of the insertion-delay check. Hold cells by path class come from
+``scripts/hold_accounting.py`` (FF, the
 run's own sign-off parasitics). At 1 GHz the class of run 22 is gone from
 the worst 500 endpoints: the address pins of banks 1 and 3 went from +96.9
 and +108.0 ps to +259.7 and +260.0 ps at SS, and their hold cells from 28

@@ -93,8 +93,9 @@ builds before the fix::
     sram-stale-read: fails on its bad input: BENCH FAIL test=workload cycle 30425: counter LBAS_COMPARED is 629, expected 165 to 165
     sram-shares: fails on its bad input: FAIL u_cmdtab.u_table at 875 MHz: measured 0.0750, table 1.0750
 
-The late-read copy of the shadow was then run in four states (Poppy, seed
-1), the new ``make sram-checks-four-state``, 3 s:
+The late-read copy of the shadow was then run in four states (the simulator
+named in ``tools/README.rst``, seed 1), the new ``make
+sram-checks-four-state``, 3 s:
 
 * With the wrapper's unknown select the workload run fails at cycle 502
   (``read of 0x048 gave unknown bits``, and the error log's assertions

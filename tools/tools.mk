@@ -71,5 +71,31 @@ define equivalence
 	  status=$$?; tail -n 5 eqcheck/eqcheck.log; exit $$status
 endef
 
+# $(call equivalence_gates,GOLDEN,CANDIDATE) proves one gate-level netlist
+# equal to another, both paths under the build folder: for a metal-only
+# change, its layout's netlist against the resynthesized netlist.
+define equivalence_gates
+	@mkdir -p $(EQUIVALENCE_DIR)
+	@printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['$(patsubst $(BUILD)/%,%,$(1))']" \
+	  "  - ['$(patsubst $(BUILD)/%,%,$(2))']" \
+	  "verilog_design1_top: '$(DESIGN)'" \
+	  "verilog_design2_top: '$(DESIGN)'" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(patsubst %,'%',$(SLOW_LIBS)))]" \
+	  "mode: replace" \
+	  "golden_x: dont_care" \
+	  "clock: ['clk']" \
+	  "constants: {scan_en: 0}" \
+	  "ignored_cells: [$(subst $(space),$(comma) ,$(PHYSICAL_CELLS))]" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: $(EQUIVALENCE_BUDGET_S)" \
+	  "report_json: 'eqcheck/report.json'" \
+	  > $(EQUIVALENCE_DIR)/job.yaml
+	@echo "equivalence of $(2) with $(1), log in $(EQUIVALENCE_DIR)/eqcheck.log"
+	@cd $(realpath $(BUILD)) && eqcheck --config eqcheck/job.yaml > eqcheck/eqcheck.log 2>&1; \
+	  status=$$?; tail -n 5 eqcheck/eqcheck.log; exit $$status
+endef
+
 # SIMULATION
 SIMULATE = poppy sim

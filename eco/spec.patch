@@ -1,0 +1,97 @@
+--- a/doc/interface.rst	2026-12-26 16:17:56.599445223 +0000
++++ b/doc/interface.rst	2026-12-26 16:27:43.842250733 +0000
+@@ -320,11 +320,12 @@
+ 0x038    DATA_BASE_LO       RW    0            PRP1 base
+ 0x03C    DATA_BASE_HI       RW    0
+ 0x040    IRQ_ENABLE         RW    0            bit 0 ERROR, bit 1 DONE,
+-                                               bit 2 OVERFLOW
++                                               bit 2 OVERFLOW, bit 3 READY
+ 0x044    IRQ_STATUS         RO    -            bit 0 error log not empty, bit 1
+                                                LIMIT_DONE and IDLE, bit 2 a
+                                                record was dropped since
+-                                               CLEAR_ERRORS
++                                               CLEAR_ERRORS, bit 3 READY, the
++                                               shadow clear has ended (below)
+ 0x048    ERRLOG_LEVEL       RO    -            [4:0] records held, [31:16]
+                                                records dropped (saturating)
+ 0x04C    ERRLOG_LO          RO    -            oldest record, bits 31:0 (0 when
+@@ -357,8 +358,8 @@
+ 0x0C0    LBAS_UNEXPECTED    RO    0            read LBAs not expected
+ =======  =================  ====  ===========  ===================================
+ 
+-``irq`` is high when (IRQ_STATUS & IRQ_ENABLE) is not zero. Counters are 32
+-bits and wrap.
++``irq`` is high when (IRQ_STATUS & IRQ_ENABLE) is not zero in bits 3:0.
++Counters are 32 bits and wrap.
+ 
+ START sets RUNNING and STARTED, loads the generator's state from SEED and
+ clears its command count. It is ignored while RUNNING or CLEARING is set.
+@@ -369,6 +370,20 @@
+ drawn command is presented.
+ IDLE is set when no command is outstanding or held.
+ 
++READY tells software that the shadow clear after a core reset has ended
++and START can be written. It is a core domain flag, read by the control
++domain like the STATUS bits, and is set once the sweep and the core reset
++have both ended. When CLEARING falls after the edge on which the block
++leaves reset, READY is set on the edge at which CLEARING falls, so it reads
++1 in the first core cycle with CLEARING low. When CLEARING falls on that
++edge or earlier (the sweep ended under the reset), READY is set on the edge
++after it, the fifth after ``core_rst_n`` rises. A START that is taken
++clears READY, and a core reset clears it on every core edge from the third
++after ``core_rst_n`` falls to the fourth after it rises. A clear wins over a
++set on the same edge. READY has no write to clear it. The handler
++acknowledges it by writing 0 to IRQ_ENABLE bit 3, and the next START clears
++it.
++
+ A write to a configuration register takes effect from the next command
+ drawn, except NSID, LBA_BASE, DATA_BASE and MAX_OUTSTANDING, which act on
+ every command that issues after the write, held ones included, and CHECK,
+@@ -419,14 +434,19 @@
+                   sweep of 256 cycles that starts when the reset is taken and
+                   runs on after release until it ends (CLEARING is set). The
+                   control registers keep their values and the AXI4-Lite port
+-                  keeps working. ``ctl_phase`` keeps running.
++                  keeps working. ``ctl_phase`` keeps running. READY clears
++                  and is set again once the sweep and the reset have both
++                  ended. IRQ_ENABLE keeps its value, so a block that was
++                  reset with READY enabled raises ``irq`` once the shadow can
++                  be used.
+ ``ctl_rst_n``     Control registers take their reset values, and an AXI4-Lite
+ alone             transaction in progress is lost. The core keeps running and
+                   uses the reset values from its next drawn command. CHECK
+                   returns to 0 on the third ``ctl_clk`` edge after the pin
+                   falls, so every LBA whose first beat is taken on ``rd_``
+                   from the sixth core edge after the pin falls is judged
+-                  with DEALLOC_READ 0.
++                  with DEALLOC_READ 0. IRQ_ENABLE clears, bit 3 included,
++                  and READY keeps its value.
+ both              Both of the above. ``ctl_clk`` keeps running during the
+                   reset, and its phase restarts when the joint reset ends,
+                   on the fourth core edge after the first of the two pins
+@@ -463,7 +483,11 @@
+ ==========================  ======  ===========================================
+ 
+ A shorter ``core_rst_n`` pulse of at least 4 cycles still resets the core
+-completely, and its ports then open when the sweep ends.
++completely, and its ports then open when the sweep ends. A pulse of the
++minimum length or longer ends the sweep under the reset, and READY is then
++set on the edge after the block leaves reset (Registers). After power-on,
++READY is unknown until the core reset is taken, and is set once the first
++sweep and that reset have both ended.
+ 
+ Where requests meet
+ -------------------
+@@ -503,6 +527,12 @@
+ STOP and a command being presented          that command completes its
+                                             transfer
+ register write and the draw that reads it   the draw uses the old value
++START taken and READY being set             the clear wins on the same edge,
++                                            and READY stays low. A START taken
++                                            in the first core cycle with
++                                            CLEARING low clears READY after
++                                            that one cycle, and READY and
++                                            ``irq`` stay low through the run.
+ CHECK write or ``ctl_rst_n`` and a read     each LBA is judged under one
+ LBA being judged                            value, never a mix (Read data
+                                             gives which)

@@ -447,13 +447,20 @@ include signoff/sram.mk
 # SPEED GRADE AT 1 GHZ
 include grade_1g/grade.mk
 
-# SIGN-OFF OF BOTH GRADES
+# SIGN-OFF OF BOTH GRADES AND THEIR ECOS
 # The SRAMs' enabled shares against the plan's table, then each grade,
 # rebuilt where its stamps say so, signed off and put through every own
-# check. A failure of one step does not stop the next.
+# check, then each grade's metal-only ECO of release 2.2 on that layout. A
+# failure of one step does not stop the next.
+SIGNOFF_STEPS := sram-shares signoff-level signoff-1g signoff-eco2 signoff-1g-eco2
+
 signoff:
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sram-shares; echo $$? > $(BUILD)/sram-shares.status
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-level; echo $$? > $(BUILD)/signoff-875.status
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-1g; echo $$? > $(BUILD)/signoff-1g.status
-	@echo "SRAM shares exit $$(cat $(BUILD)/sram-shares.status), 875 MHz grade exit $$(cat $(BUILD)/signoff-875.status), 1 GHz grade exit $$(cat $(BUILD)/signoff-1g.status)"
-	@test "$$(cat $(BUILD)/sram-shares.status)$$(cat $(BUILD)/signoff-875.status)$$(cat $(BUILD)/signoff-1g.status)" = 000
+	@for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$step; echo $$? > $(BUILD)/$$step.status; \
+	done
+	@status=0; for step in $(SIGNOFF_STEPS); do \
+	  echo "$$step exit $$(cat $(BUILD)/$$step.status)"; [ "$$(cat $(BUILD)/$$step.status)" = 0 ] || status=1; \
+	done; exit $$status
+
+# RELEASE 2.2, THE READY INTERRUPT AS A METAL-ONLY ECO OF BOTH GRADES
+include eco/eco2.mk

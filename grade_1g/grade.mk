@@ -51,7 +51,7 @@ handoff-check-1g:
 ci-1g:
 	@$(GRADE_MAKE) ci-flow floorplan-check placed-equivalence early
 
-ifeq ($(GRADE_LEVEL),)
+ifeq ($(GRADE_LEVEL)$(ECO2_LEVEL),)
 handoff: handoff-1g
 handoff-check: handoff-check-1g
 endif

@@ -300,7 +300,7 @@ HANDOFF_LIBERTY_CHECKS := $(HANDOFF_CORNERS:%=handoff-check-liberty-%)
 HANDOFF_SDC_CHECKS     := $(HANDOFF_MODES:%=handoff-check-sdc-%)
 HANDOFF_CHECKS := handoff-check-abstract handoff-check-lef-pins handoff-check-netlist $(HANDOFF_SDC_CHECKS) $(HANDOFF_LIBERTY_CHECKS)
 
-.PHONY: handoff-check handoff-check-manifest handoff-equivalence $(HANDOFF_CHECKS)
+.PHONY: handoff-check handoff-check-manifest handoff-equivalence handoff-equivalence-through $(HANDOFF_CHECKS)
 
 handoff-check: handoff
 	@mkdir -p $(HANDOFF_CHECK_DIR)
@@ -341,11 +341,21 @@ handoff-check-lef-pins:
 # $(call prove_netlist,NETLIST,FOLDER[,SED SCRIPT]) proves the copy in
 # FOLDER, edited first by the sed script where one is given. The copy has no
 # unused spare cells.
+# A metal-only change's netlist is the release's with spares wired in, and
+# the checker cannot reach it from the patched RTL through the release's
+# synthesis. PROVE_THROUGH names the resynthesized netlist of the patched
+# RTL: that is proved equal to the RTL with its own synthesis' hints, and
+# the copy equal to it.
 CHECK_SYNTH_DIR ?= $(SYNTH_DIR)
-prove_netlist = mkdir -p $(2)/net $(2)/synth && rm -rf $(2)/synth/hints && cp -r $(CHECK_SYNTH_DIR)/hints $(2)/synth/hints && \
+PROVE_THROUGH   ?=
+prove_netlist = mkdir -p $(2)/net $(2)/synth $(2)/gold && rm -rf $(2)/synth/hints && \
+                cp -r $(if $(PROVE_THROUGH),$(dir $(PROVE_THROUGH))hints,$(CHECK_SYNTH_DIR)/hints) $(2)/synth/hints && \
                 $(PYTHON) scripts/drop_netlist_ports.py --netlist $(1) --module $(DESIGN) --ports $(SCAN_OUTPUTS) \
                   --spare-prefix $(SPARE_PREFIX) --out $(2)/net/$(DESIGN).v $(if $(3),&& sed -i -f $(3) $(2)/net/$(DESIGN).v) && \
-                if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) BUILD=$(2) RTL_FILES="$(CHECK_RTL_FILES)" handoff-equivalence; then \
+                $(if $(PROVE_THROUGH),$(PYTHON) scripts/drop_netlist_ports.py --netlist $(PROVE_THROUGH) --module $(DESIGN) \
+                  --ports $(SCAN_OUTPUTS) --spare-prefix $(SPARE_PREFIX) --out $(2)/gold/$(DESIGN).v &&) \
+                if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) BUILD=$(2) RTL_FILES="$(CHECK_RTL_FILES)" \
+                  $(if $(PROVE_THROUGH),handoff-equivalence-through,handoff-equivalence); then \
                   echo "netlist: PASS, $(2)/net/$(DESIGN).v, a copy of $(1), equals the RTL with scan_en low"; \
                 else \
                   echo "netlist: FAIL, $(2)/net/$(DESIGN).v, a copy of $(1), is not proved equal to the RTL"; false; \
@@ -358,6 +368,12 @@ handoff-check-netlist:
 handoff-equivalence:
 	$(call equivalence_reference)
 	$(call equivalence,$(BUILD)/net/$(DESIGN).v)
+
+handoff-equivalence-through:
+	$(call equivalence_reference)
+	$(call equivalence,$(BUILD)/gold/$(DESIGN).v)
+	@cp $(EQUIVALENCE_DIR)/eqcheck.log $(EQUIVALENCE_DIR)/synthesis.log
+	$(call equivalence_gates,$(BUILD)/gold/$(DESIGN).v,$(BUILD)/net/$(DESIGN).v)
 
 # SDC OF EACH MODE
 # A fresh session on the hand-off netlist with the slow Liberty and the

@@ -1,3 +1,10 @@
+# TOOL OPTIONS
+# The route checks and the router's options for this change that only the
+# installed layout tool has stand in the tool layer, named by ECO_OPTIONS.
+if {[info exists ::env(ECO_OPTIONS)] && $::env(ECO_OPTIONS) ne ""} {
+  source $::env(ECO_OPTIONS)
+}
+
 # HELD LAYERS
 proc held_layer {layer} {
   expr {[$layer getName] in $::eco_held_layers}

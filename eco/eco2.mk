@@ -94,7 +94,7 @@ $(ECO2_PNR)/$(1).odb: $(ECO2_PNR)/$(1).sha256
 	@grep -h "^ECO" $(ECO2_PNR)/$(1).log
 endef
 
-$(eval $(call eco2_stage,1_patch,eco/patch.tcl,$(ECO2_PNR)/start.ok $(ECO2_START_DB) $(ECO2_PNR)/taps.tcl,\
+$(eval $(call eco2_stage,1_patch,eco/patch.tcl,$(ECO2_PNR)/start.ok $(ECO2_START_DB) $(ECO2_PNR)/taps.tcl eco/common.tcl,\
   ECO_START_DB=$(ECO2_START_DB) ECO_TAPS=$(ECO2_PNR)/taps.tcl ECO_NETS=$(ECO2_PNR)/1_patch.nets ECO_OUT_DB=$(ECO2_PNR)/1_patch.odb))
 
 # The patched netlist is proved equal to the resynthesized patched RTL,
@@ -110,13 +110,16 @@ $(ECO2_PNR)/1_patch.proved: $(ECO2_PNR)/1_patch.odb $(ECO2_SYNTH_NETLIST) $(ECO2
 # The changed nets routed on M5 and below in a scratch session that holds
 # every other wire, and their wiring spliced into the patched DEF.
 ECO2_LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+# Route options and checks that only the layout tool has stand in the tool
+# layer.
+ECO2_OPTIONS := tools/eco_options.tcl
 
 $(ECO2_PNR)/2_route.sha256: FORCE $(ECO2_PNR)/1_patch.proved
-	$(call record_inputs,eco/route.tcl eco/settings.tcl flow/settings.tcl flow/common.tcl scripts/eco_splice.py \
+	$(call record_inputs,eco/route.tcl eco/settings.tcl eco/common.tcl $(ECO2_OPTIONS) flow/settings.tcl flow/common.tcl scripts/eco_splice.py \
 	  $(ECO2_PNR)/1_patch.def $(ECO2_PNR)/1_patch.nets $(TECH_LEF),threads=$(THREADS) $(TOOL_VERSIONS))
 
 $(ECO2_PNR)/2_route.def: $(ECO2_PNR)/2_route.sha256
-	$(call layout,eco/route.tcl,$(ECO2_PNR)/2_route.log,LAYOUT_LEFS="$(ECO2_LEFS)" ECO_IN_DEF=$(ECO2_PNR)/1_patch.def \
+	$(call layout,eco/route.tcl,$(ECO2_PNR)/2_route.log,LAYOUT_LEFS="$(ECO2_LEFS)" ECO_OPTIONS=$(ECO2_OPTIONS) ECO_IN_DEF=$(ECO2_PNR)/1_patch.def \
 	  ECO_CHANGES=$(ECO2_PNR)/1_patch.nets ECO_PLAN=$(ECO2_PNR)/2_route.plan ECO_REPORT_DIR=$(ECO2_PNR) \
 	  ECO_SCRATCH_DEF=$(ECO2_PNR)/2_scratch.def)
 	@grep -h "^ECO" $(ECO2_PNR)/2_route.log
@@ -125,10 +128,11 @@ $(ECO2_PNR)/2_route.def: $(ECO2_PNR)/2_route.sha256
 
 # The spliced DEF read anew and checked: wiring, rules and antennas.
 $(ECO2_PNR)/3_final.sha256: FORCE $(ECO2_PNR)/2_route.def
-	$(call record_inputs,eco/finish.tcl flow/common.tcl $(ECO2_PNR)/2_route.def $(TECH_LEF),threads=$(THREADS) $(TOOL_VERSIONS))
+	$(call record_inputs,eco/finish.tcl eco/settings.tcl eco/common.tcl $(ECO2_OPTIONS) flow/settings.tcl flow/common.tcl \
+	  $(ECO2_PNR)/2_route.def $(TECH_LEF),threads=$(THREADS) $(TOOL_VERSIONS))
 
 $(ECO2_FINAL_DB): $(ECO2_PNR)/3_final.sha256
-	$(call layout,eco/finish.tcl,$(ECO2_PNR)/3_final.log,LAYOUT_LEFS="$(ECO2_LEFS)" ECO_IN_DEF=$(ECO2_PNR)/2_route.def \
+	$(call layout,eco/finish.tcl,$(ECO2_PNR)/3_final.log,LAYOUT_LEFS="$(ECO2_LEFS)" ECO_OPTIONS=$(ECO2_OPTIONS) ECO_IN_DEF=$(ECO2_PNR)/2_route.def \
 	  ECO_REPORT_DIR=$(ECO2_PNR) ECO_OUT_DB=$@)
 	@grep -h "^ECO" $(ECO2_PNR)/3_final.log
 

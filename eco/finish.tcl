@@ -2,6 +2,8 @@
 # written as the ECO's final database.
 source flow/settings.tcl
 source flow/common.tcl
+source eco/settings.tcl
+source eco/common.tcl
 
 foreach lef $::env(LAYOUT_LEFS) {
   read_lef $lef
@@ -10,13 +12,16 @@ read_def $::env(ECO_IN_DEF)
 set block [ord::get_db_block]
 
 # WIRING
-set faults [check_wiring]
+if {[info procs eco_wiring_faults] eq "" || [info procs eco_rule_check] eq ""} {
+  error "no route checks: ECO_OPTIONS names no file that gives them"
+}
+set faults [eco_wiring_faults]
 puts "ECO wiring faults: $faults"
 
 # RULES
 # The abutted SRAMs' supply pins sit closer than the M4 rule, as in every
 # release; any other violation stops the stage.
-detailed_route -check_only -output_drc $::env(ECO_REPORT_DIR)/final_drc.rpt -verbose 0
+eco_rule_check $::env(ECO_REPORT_DIR)/final_drc.rpt
 set others 0
 foreach entry [report_entries $::env(ECO_REPORT_DIR)/final_drc.rpt] {
   lassign $entry type sources

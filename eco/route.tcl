@@ -221,8 +221,8 @@ puts "ECO [llength $routed] nets to route, [llength $branches] of them branches,
 set_routing_layers -signal $eco_min_layer-$eco_max_layer
 global_route -allow_congestion -congestion_report_file $::env(ECO_REPORT_DIR)/congestion.rpt
 set cells [llength [$block getInsts]]
-detailed_route -bottom_routing_layer $eco_min_layer -top_routing_layer $eco_max_layer -bridge_antennas -no_timing \
-  -output_drc $::env(ECO_REPORT_DIR)/drc.rpt -verbose 0
+detailed_route -bottom_routing_layer $eco_min_layer -top_routing_layer $eco_max_layer \
+  -output_drc $::env(ECO_REPORT_DIR)/drc.rpt -verbose 0 {*}[tool_options eco_detailed_route]
 if {[llength [$block getInsts]] != $cells} {
   error "the router added [expr {[llength [$block getInsts]] - $cells}] cells"
 }

@@ -366,12 +366,16 @@ floorplan-check: $(PLACE_DB)
 # builds run side by side instead of one after another. The flow branch takes
 # the other 3: the SRAM shares, the 875 MHz grade's flow through placement and
 # its checks, then the 1 GHz grade's.
+# The ECO branch checks the release 2.2 configurations of both grades side by
+# side; sign-off builds the patched bench once for each.
 CI_DIR             := $(BUILD)/ci
 CI_SIGNOFF_THREADS := 12
 CI_FLOW_THREADS    := 3
+CI_ECO_THREADS     := 4
 CI_SIGNOFF_STEPS   := ci-signoff
 CI_FLOW_STEPS      := bench-random-starts sram-shares sram-checks-four-state ci-flow floorplan-check equivalence early ci-1g
-CI_STEPS           := $(CI_SIGNOFF_STEPS) $(CI_FLOW_STEPS)
+CI_ECO_STEPS       := ci-eco2
+CI_STEPS           := $(CI_SIGNOFF_STEPS) $(CI_FLOW_STEPS) $(CI_ECO_STEPS)
 
 # Each step is a make of its own, with its output in build/ci/STEP.log. The
 # thread count goes on that make's command line, so the default of 8 stays
@@ -401,8 +405,10 @@ ci:
 	@start=$$(date +%s); \
 	( $(call ci_branch,$(CI_SIGNOFF_THREADS),$(CI_SIGNOFF_STEPS)) ) & signoff_branch=$$!; \
 	( $(call ci_branch,$(CI_FLOW_THREADS),$(CI_FLOW_STEPS)) ) & flow_branch=$$!; \
+	( $(call ci_branch,$(CI_ECO_THREADS),$(CI_ECO_STEPS)) ) & eco_branch=$$!; \
 	wait $$signoff_branch; signoff_status=$$?; \
 	wait $$flow_branch; flow_status=$$?; \
+	wait $$eco_branch; eco_status=$$?; \
 	for step in $(CI_STEPS); do \
 	  if [ -f $(CI_DIR)/$$step.log ]; then \
 	    echo "=== $$step, $(CI_DIR)/$$step.log"; \
@@ -414,7 +420,7 @@ ci:
 	  printf '%-20s %-8s %5s s\n' $$step $$(cat $(CI_DIR)/$$step.result 2>/dev/null || echo "NO-RESULT 0"); \
 	done; \
 	printf '%-20s %-8s %5s s\n' all "" $$(( $$(date +%s) - start )); \
-	[ $$signoff_status -eq 0 ] && [ $$flow_status -eq 0 ]
+	[ $$signoff_status -eq 0 ] && [ $$flow_status -eq 0 ] && [ $$eco_status -eq 0 ]
 
 
 # BUMP SOURCES

@@ -214,9 +214,17 @@ handoff-check: handoff-check-eco2 handoff-check-1g-eco2
 endif
 
 # CONTINUOUS INTEGRATION
-# The ECO configurations' lock, design and bench checks, on the patched copy.
+# The ECO configurations' lock, design and bench checks on the patched copy,
+# the two grades side by side, each in a folder of its own.
 CI_ECO2_CHECKS ?= lock,design,bench
+CI_ECO2_NAMES  := $(DESIGN)_eco2 $(GRADE_NAME)_eco2
 
 ci-eco2: $(ECO2_SRC)/applied
-	$(SIGNOFF) run -j $(THREADS) signoff/$(DESIGN)_eco2.toml --only $(CI_ECO2_CHECKS) --out $(BUILD)/signoff/ci-eco2
-	$(SIGNOFF) run -j $(THREADS) signoff/$(GRADE_NAME)_eco2.toml --only $(CI_ECO2_CHECKS) --out $(BUILD)/signoff/ci-1g-eco2
+	@mkdir -p $(BUILD)/signoff
+	@pids=""; for name in $(CI_ECO2_NAMES); do \
+	  $(SIGNOFF) run -j $(THREADS) signoff/$$name.toml --only $(CI_ECO2_CHECKS) --out $(BUILD)/signoff/ci-$$name \
+	    > $(BUILD)/signoff/ci-$$name.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for name in $(CI_ECO2_NAMES); do echo "=== $$name"; cat $(BUILD)/signoff/ci-$$name.log; done; \
+	exit $$status

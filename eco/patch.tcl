@@ -114,6 +114,8 @@ dict for {group spec} $eco_groups {
 set touched [dict create]
 set new_nets [dict create]
 set changes {}
+set repeaters [dict create]
+set used_buffers {}
 
 proc touch {net} {
   dict set ::touched [$net getName] 1
@@ -167,12 +169,47 @@ proc inverted_tap {name polarity point} {
     }
     set ::free_inverters [lassign $::free_inverters inverter]
     set net [new_net ${name}_[expr {$polarity eq "+" ? "true" : "inverted"}]]
-    connect [$inverter findITerm A] $source
+    connect [$inverter findITerm A] [repeated $source $point]
     connect [$inverter findITerm Y] $net
     puts "ECO   [$inverter getName] inverts [$source getName] for tap $name$polarity"
     dict set ::inverted $key $net
   }
   return [dict get $::inverted $key]
+}
+
+# A net tapped farther from the cluster than the reach gets a repeater: the
+# free spare buffer nearest to the net, so that the long branch loads the
+# buffer and not the net's own driver.
+proc repeated {net point} {
+  if {[net_distance $net $point] <= $::eco_tap_reach * $::dbu} {
+    return $net
+  }
+  set key [$net getName]
+  if {![dict exists $::repeaters $key]} {
+    set best ""
+    set best_distance Inf
+    dict for {index cells} $::clusters {
+      if {![dict exists $cells buf] || [dict get $cells buf] in $::used_buffers} {
+        continue
+      }
+      set reach [net_distance $net [centre [dict get $cells buf]]]
+      if {$reach < $best_distance} {
+        set best [dict get $cells buf]
+        set best_distance $reach
+      }
+    }
+    if {$best eq ""} {
+      error "no free spare buffer is left to repeat [$net getName]"
+    }
+    lappend ::used_buffers $best
+    set repeated [new_net repeat_[string map {\\ "" [ _ ] _} $key]]
+    connect [$best findITerm A] $net
+    connect [$best findITerm Y] $repeated
+    puts [format "ECO   %s repeats %s, %s um from it and %s um from the cluster" [$best getName] $key \
+      [um $best_distance] [um [distance [centre $best] $point]]]
+    dict set ::repeaters $key $repeated
+  }
+  return [dict get $::repeaters $key]
 }
 
 proc signal_net {signal point} {
@@ -181,10 +218,10 @@ proc signal_net {signal point} {
     if {$net eq ""} {
       set net [inverted_tap $name $polarity $point]
     }
-    return $net
+    return [repeated $net $point]
   }
   if {[regexp {^d:(.*)$} $signal -> name]} {
-    return [dict get $::old_d $name]
+    return [repeated [dict get $::old_d $name] $point]
   }
   if {$signal eq "point"} {
     return [lindex $::insertion 0]

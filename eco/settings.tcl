@@ -6,7 +6,8 @@
 # net of a function in eco/taps.txt), or the D net of a register as release
 # 2.1 has it (d:REGISTER). Inputs that are not named stay on the cluster's
 # tie-low net. Where a tap has only the other polarity, a free inverter of
-# the cluster makes it. The spare flop has only QN, so each flop is {QN-net
+# the cluster makes it. A tapped net far from the cluster is repeated by the
+# free spare buffer nearest to it, so that a weak driver keeps its slew. The spare flop has only QN, so each flop is {QN-net
 # D-net}, and the logic is written for the inverted output. Gates that use
 # every input keep the cluster's tie net off the new wiring.
 #
@@ -78,6 +79,7 @@ set eco_groups {
   }
 }
 set eco_net_prefix eco2_
+set eco_tap_reach 40.0                  ;# um from a cluster beyond which a tapped net gets a spare buffer
 
 # ROUTING OF THE CHANGE
 # The change keeps every wire and via of M6, M7, V5 and V6, so its own

@@ -20,8 +20,19 @@ def cell_digest(layout, cell):
     return digest
 
 
+# Cells of the libraries and macros, which hold the base layers; every other
+# cell under the top is a via of the routing.
+LIBRARY_CELL = ("*_ASAP7_75t_*", "fakeram*")
+
+
+def is_library_cell(name):
+    import fnmatch
+    return any(fnmatch.fnmatch(name, pattern) for pattern in LIBRARY_CELL)
+
+
 def instances(layout, cell):
-    return Counter(f"{layout.cell(inst.cell_index).name} {inst.cplx_trans}" for inst in cell.each_inst())
+    return Counter(f"{layout.cell(inst.cell_index).name} {inst.cplx_trans}" for inst in cell.each_inst()
+                   if is_library_cell(layout.cell(inst.cell_index).name))
 
 
 def main():
@@ -52,14 +63,15 @@ def main():
 
     # Placed cells: any change of the top cell's instances changes every
     # layer of the cells that moved.
-    moved = instances(before, top_before) ^ instances(after, top_after)
+    old_instances, new_instances = instances(before, top_before), instances(after, top_after)
+    moved = (old_instances - new_instances) + (new_instances - old_instances)
     if moved:
         print(f"gds compare: {sum(moved.values())} top-cell instances differ, e.g. {next(iter(moved))}")
         changed["instances"] = sum(moved.values())
 
     # Library cells, by their own shapes.
     for cell in before.each_cell():
-        if cell.cell_index() == top_before.cell_index():
+        if cell.cell_index() == top_before.cell_index() or not is_library_cell(cell.name):
             continue
         other = after.cell_by_name(cell.name)
         if other is None:
@@ -71,7 +83,7 @@ def main():
                 changed.setdefault(key, 0)
                 changed[key] += 1
 
-    # The top cell's own shapes: wires, vias and pins.
+    # The routing: the top cell's own shapes and its vias, flattened.
     rows = []
     keys = set()
     for layout in layouts:
@@ -83,9 +95,16 @@ def main():
         counts = []
         for layout, top in ((before, top_before), (after, top_after)):
             index = layout.find_layer(key[0], key[1])
-            region = db.Region(top.shapes(index)) if index is not None else db.Region()
+            if index is None:
+                regions.append(db.Region())
+                counts.append(0)
+                continue
+            shapes = top.begin_shapes_rec(index)
+            for pattern in LIBRARY_CELL:
+                shapes.unselect_cells(pattern)
+            region = db.Region(shapes)
             regions.append(region)
-            counts.append(top.shapes(index).size() if index is not None else 0)
+            counts.append(region.count())
         difference = regions[0] ^ regions[1]
         area = difference.area() * before.dbu * before.dbu
         added = (regions[1] - regions[0]).area() * before.dbu * before.dbu

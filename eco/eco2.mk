@@ -97,11 +97,19 @@ endef
 $(eval $(call eco2_stage,1_patch,eco/patch.tcl,$(ECO2_PNR)/start.ok $(ECO2_START_DB) $(ECO2_PNR)/taps.tcl eco/common.tcl,\
   ECO_START_DB=$(ECO2_START_DB) ECO_TAPS=$(ECO2_PNR)/taps.tcl ECO_NETS=$(ECO2_PNR)/1_patch.nets ECO_OUT_DB=$(ECO2_PNR)/1_patch.odb))
 
+# The new clock sinks must be the ones that the configuration's frozen
+# table excepts by name.
+$(ECO2_PNR)/1_patch.sinks: $(ECO2_PNR)/1_patch.odb $(ECO2_TOML)
+	@grep -o "ECO   spare_[0-9]*_flop CLK" $(ECO2_PNR)/1_patch.log | cut -d' ' -f4 | sort > $@.new
+	@grep "^except" $(ECO2_TOML) | grep -o "spare_[0-9]*_flop" | sort > $@.toml
+	@if cmp -s $@.new $@.toml; then mv $@.new $@; rm $@.toml; echo "ECO new clock sinks $$(cat $@ | xargs), as $(ECO2_TOML) excepts them"; \
+	else echo "ECO new clock sinks $$(cat $@.new | xargs), but $(ECO2_TOML) excepts $$(cat $@.toml | xargs)"; exit 1; fi
+
 # The patched netlist is proved equal to the resynthesized patched RTL,
 # register by register, before anything is routed, so that a wrong tap or
 # gate stops the flow here. Sign-off's equiv check makes the proof, on the
 # patch stage's DEF.
-$(ECO2_PNR)/1_patch.proved: $(ECO2_PNR)/1_patch.odb $(ECO2_SYNTH_NETLIST) $(ECO2_SRC)/applied
+$(ECO2_PNR)/1_patch.proved: $(ECO2_PNR)/1_patch.odb $(ECO2_PNR)/1_patch.sinks $(ECO2_SYNTH_NETLIST) $(ECO2_SRC)/applied
 	$(SIGNOFF) run -j $(THREADS) $(ECO2_TOML) -D layout=1_patch --only equiv --out $(BUILD)/signoff/$(ECO2_NAME)-patch \
 	  > $(ECO2_PNR)/1_patch_equivalence.log 2>&1 || { cat $(ECO2_PNR)/1_patch_equivalence.log; exit 1; }
 	@grep -h "equiv" $(ECO2_PNR)/1_patch_equivalence.log

@@ -177,9 +177,10 @@ proc inverted_tap {name polarity point} {
   return [dict get $::inverted $key]
 }
 
-# A net tapped farther from the cluster than the reach gets a repeater: the
-# free spare buffer nearest to the net, so that the long branch loads the
-# buffer and not the net's own driver.
+# A net tapped farther from the cluster than the reach, an old one or one
+# that another group drives, gets a repeater: the free spare buffer nearest
+# to the net, so that the long branch loads the buffer and not the net's own
+# driver.
 proc repeated {net point} {
   if {[net_distance $net $point] <= $::eco_tap_reach * $::dbu} {
     return $net
@@ -226,7 +227,11 @@ proc signal_net {signal point} {
   if {$signal eq "point"} {
     return [lindex $::insertion 0]
   }
-  return [new_net $signal]
+  set net [new_net $signal]
+  if {[llength [$net getITerms]]} {
+    return [repeated $net $point]
+  }
+  return $net
 }
 
 # Spare gates are dont_touch against the repairs; they keep it once wired.
@@ -245,6 +250,17 @@ proc connect {iterm net} {
   touch $net
   lappend ::changes [list add [$net getName] [$inst getName] $pin]
   $inst setDoNotTouch $protected
+}
+
+# A net whose driver is a flop or a cell of the smallest drive loses its
+# slew first on a long branch.
+proc weak_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [regexp {^SDF|^DFF|x1_|xp\d+_} [[[$iterm getInst] getMaster] getName]]
+    }
+  }
+  return 0
 }
 
 # INSERTION POINTS
@@ -325,7 +341,8 @@ dict for {group spec} $eco_groups {
     lappend kinds flop
   }
   # The cluster with the least wire to its taps, its D nets and the
-  # registers that it drives, counted to the nearest pin of each.
+  # registers that it drives, counted to the nearest pin of each, and
+  # weighted where the tapped net's driver is weak.
   set reached {}
   foreach gate $gates {
     foreach {pin signal} [lindex $gate 2] {
@@ -356,7 +373,9 @@ dict for {group spec} $eco_groups {
     set candidate [centre [dict get $cells [lindex $kinds 0]]]
     set reach [distance $candidate $anchor]
     foreach nets $reached {
-      set reach [expr {$reach + [tcl::mathfunc::min {*}[lmap net $nets {net_distance $net $candidate}]]}]
+      set reach [expr {$reach + [tcl::mathfunc::min {*}[lmap net $nets {
+        expr {[net_distance $net $candidate] * ([weak_driver $net] ? $eco_weak_weight : 1)}
+      }]]}]
     }
     if {$reach < $chosen_distance} {
       set chosen $index

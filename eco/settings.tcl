@@ -80,6 +80,7 @@ set eco_groups {
 }
 set eco_net_prefix eco2_
 set eco_tap_reach 40.0                  ;# um from a cluster beyond which a tapped net gets a spare buffer
+set eco_weak_weight 4                   ;# cost of a um of branch on a net with a weak driver, in um
 
 # ROUTING OF THE CHANGE
 # The change keeps every wire and via of M6, M7, V5 and V6, so its own

@@ -1,5 +1,5 @@
---- a/tb/nvme_qex_tb.sv	2026-12-26 17:08:08.606442819 +0000
-+++ b/tb/nvme_qex_tb.sv	2026-12-26 17:08:08.609411666 +0000
+--- a/tb/nvme_qex_tb.sv	2026-12-26 17:57:13.597085735 +0000
++++ b/tb/nvme_qex_tb.sv	2026-12-26 17:57:13.599801609 +0000
 @@ -712,6 +712,52 @@
    bit           axi_r_waiting;
    logic [33:0]  axi_r_held;
@@ -394,7 +394,26 @@
        if (read_mode > 0) begin
          if (read_lost) begin
            fail($sformatf("read of 0x%03h lost out of control reset", read_address));
-@@ -4345,7 +4674,415 @@
+@@ -3989,6 +4318,9 @@
+         @(negedge clk);
+       end
+       wait_cycles(16);
++      if (k % 17 + 3 <= 16) begin
++        reg_expect(REG_ERRLOG_LEVEL, 32'(k % 17 + 3), 32'hFFFF_001F, "log with room for the three records");
++      end
+       account_log();
+     end
+ 
+@@ -4149,7 +4481,7 @@
+       reg_expect(rw_address[i], cfg[rw_address[i] >> 2], rw_mask[i], "reset value");
+     end
+     reg_expect(REG_IRQ_ENABLE, 32'h0, IRQ_ALL, "IRQ_ENABLE after reset");
+-    reg_expect(REG_IRQ_STATUS, 32'h0, IRQ_ALL, "IRQ_STATUS after reset");
++    reg_expect(REG_IRQ_STATUS, IRQ_READY, IRQ_ALL, "IRQ_STATUS after reset");
+     reg_expect(REG_ERRLOG_LEVEL, 32'h0, 32'hFFFF_001F, "ERRLOG_LEVEL after reset");
+     reg_expect(REG_ERRLOG_LO, 32'h0, '1, "ERRLOG_LO of an empty log");
+     reg_expect(REG_ERRLOG_HI, 32'h0, '1, "ERRLOG_HI of an empty log");
+@@ -4345,7 +4677,415 @@
      report_run("registers");
    endtask
  
@@ -461,8 +480,8 @@
 +    note($sformatf("READY set at edge %0d, %0d edges after the power-on reset ended", ready_set_edge,
 +                   ready_set_edge - core_release_edge));
 +    expect_ready(1, "READY after power-on");
-+    reg_expect(REG_IRQ_STATUS, IRQ_READY, IRQ_BITS, "IRQ_STATUS after power-on");
-+    reg_expect(REG_IRQ_ENABLE, 32'h0, IRQ_BITS, "IRQ_ENABLE after power-on");
++    reg_expect(REG_IRQ_STATUS, IRQ_READY, IRQ_ALL, "IRQ_STATUS after power-on");
++    reg_expect(REG_IRQ_ENABLE, 32'h0, IRQ_ALL, "IRQ_ENABLE after power-on");
 +    expect_irq_now(1'b0, "READY not enabled");
 +
 +    // enabled, irq rises at the next control edge
@@ -487,7 +506,7 @@
 +                     irq_last_high, response_edge));
 +    end
 +    expect_ready(1, "READY after its mask");
-+    reg_expect(REG_IRQ_STATUS, IRQ_READY, IRQ_BITS, "IRQ_STATUS after the mask");
++    reg_expect(REG_IRQ_STATUS, IRQ_READY, IRQ_ALL, "IRQ_STATUS after the mask");
 +    rises = irq_rises;
 +    reg_write(REG_IRQ_ENABLE, IRQ_READY);
 +    wait_until(response_edge + 3);
@@ -499,22 +518,22 @@
 +    // BYTE STROBES
 +    // Bit 3 sits in byte 0, so a write without strobe 0 leaves it.
 +    reg_write_strobe(REG_IRQ_ENABLE, 32'h0, 4'b1110);
-+    reg_expect(REG_IRQ_ENABLE, IRQ_READY, IRQ_BITS, "IRQ_ENABLE after a write of 0 without strobe 0");
++    reg_expect(REG_IRQ_ENABLE, IRQ_READY, IRQ_ALL, "IRQ_ENABLE after a write of 0 without strobe 0");
 +    expect_irq_now(1'b1, "irq after a write of 0 without strobe 0");
 +    reg_write_strobe(REG_IRQ_ENABLE, 32'hFFFF_FFF7, 4'b0001);
-+    reg_expect(REG_IRQ_ENABLE, 32'h7, IRQ_BITS, "IRQ_ENABLE after a write with strobe 0");
++    reg_expect(REG_IRQ_ENABLE, 32'h7, IRQ_ALL, "IRQ_ENABLE after a write with strobe 0");
 +    reg_write_strobe(REG_IRQ_ENABLE, 32'h0, 4'b0001);
 +    wait_until(response_edge + 3);
 +    expect_irq_now(1'b0, "irq after bit 3 was written 0 with strobe 0");
 +    reg_write_strobe(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 4'b1110);
-+    reg_expect(REG_IRQ_ENABLE, 32'h0, IRQ_BITS, "IRQ_ENABLE after a write of ones without strobe 0");
++    reg_expect(REG_IRQ_ENABLE, 32'h0, IRQ_ALL, "IRQ_ENABLE after a write of ones without strobe 0");
 +    expect_irq_now(1'b0, "irq after a write of ones without strobe 0");
 +    for (int s = 0; s < 16; s++) begin
 +      written = random_word();
 +      strobe  = 4'(s);
 +      data    = merge_strobe(cfg[REG_IRQ_ENABLE >> 2], written, strobe);
 +      reg_write_strobe(REG_IRQ_ENABLE, written, strobe);
-+      reg_expect(REG_IRQ_ENABLE, data, IRQ_BITS, $sformatf("IRQ_ENABLE after a write of 0x%08h with strobes %04b", written, strobe));
++      reg_expect(REG_IRQ_ENABLE, data, IRQ_ALL, $sformatf("IRQ_ENABLE after a write of 0x%08h with strobes %04b", written, strobe));
 +    end
 +    reg_write_strobe(REG_IRQ_ENABLE, IRQ_READY, 4'b0001);
 +    wait_until(response_edge + 3);
@@ -541,7 +560,7 @@
 +    start_run();
 +    wait_idle(20000);
 +    expect_ready(0, "READY after a run to its limit");
-+    reg_expect(REG_IRQ_STATUS, IRQ_DONE, IRQ_BITS, "IRQ_STATUS after a run to its limit");
++    reg_expect(REG_IRQ_STATUS, IRQ_DONE, IRQ_ALL, "IRQ_STATUS after a run to its limit");
 +    if (irq_last_high > start_edge_at + START_SLACK + 2) begin
 +      fail($sformatf("irq high at %0d, after START acted", irq_last_high));
 +    end
@@ -763,7 +782,7 @@
 +    end
 +    wait_ctl_open();
 +    expect_ready(1, what);
-+    reg_expect(REG_IRQ_ENABLE, 32'h0, IRQ_BITS, what);
++    reg_expect(REG_IRQ_ENABLE, 32'h0, IRQ_ALL, what);
 +    expect_irq_now(1'b0, what);
 +    if (ready_sets != sets + 1 || ready_set_edge != core_release_edge + 1) begin
 +      fail($sformatf("%s: READY set %0d times, last at %0d with the core release at %0d", what,
@@ -810,7 +829,7 @@
    bit control_traffic_on;
    bit control_traffic_running;
  
-@@ -4401,9 +5138,10 @@
+@@ -4401,9 +5141,10 @@
    endtask
  
    task automatic test_reset_core();
@@ -822,7 +841,7 @@
      random_bases();
      configure(random_word(), MIX_RESET, 32'h0000_0070, 32'h7FF, 0, 48);
      start_run();
-@@ -4465,6 +5203,44 @@
+@@ -4465,6 +5206,44 @@
        after_core_reset_checks();
      end
  
@@ -867,7 +886,7 @@
      configure(random_word(), MIX_RESET, 32'h0000_0070, 32'h7FF, 100, 48);
      start_run();
      wait_idle(20000);
-@@ -4479,8 +5255,35 @@
+@@ -4479,8 +5258,35 @@
      logic [31:0] status;
      bit          lost;
      int          sq_before;
@@ -888,7 +907,7 @@
 +    pulse_ctl_reset(CTL_RESET_MIN);
 +    wait_ctl_open();
 +    expect_ready(1, "READY in the first control cycle after a control reset alone");
-+    reg_expect(REG_IRQ_ENABLE, 32'h0, IRQ_BITS, "IRQ_ENABLE after a control reset alone");
++    reg_expect(REG_IRQ_ENABLE, 32'h0, IRQ_ALL, "IRQ_ENABLE after a control reset alone");
 +    if (irq_last_high > ctl_take_edge) begin
 +      fail($sformatf("irq high at %0d, after the control reset was taken at %0d", irq_last_high, ctl_take_edge));
 +    end
@@ -903,13 +922,7 @@
      random_bases();
      configure(random_word(), MIX_RESET, LENGTH_RESET, WINDOW_RESET, 0, 40);
      start_run();
-@@ -4575,12 +5378,12 @@
-     reg_expect(REG_NSID, NSID_RESET, '1, "NSID after a control reset");
-     reg_expect(REG_LBA_BASE_LO, 32'h0, '1, "LBA_BASE_LO after a control reset");
-     reg_expect(REG_DATA_BASE_HI, 32'h0, '1, "DATA_BASE_HI after a control reset");
--    reg_expect(REG_IRQ_ENABLE, 32'h0, IRQ_ALL, "IRQ_ENABLE after a control reset");
-+    reg_expect(REG_IRQ_ENABLE, 32'h0, IRQ_BITS, "IRQ_ENABLE after a control reset");
-   endtask
+@@ -4580,7 +5386,7 @@
  
    task automatic test_reset_both();
      int restarts;
@@ -918,7 +931,7 @@
      device_defaults();
      random_bases();
      configure(random_word(), MIX_RESET, 32'h0000_0070, 32'h7FF, 0, 48);
-@@ -4689,6 +5492,19 @@
+@@ -4689,6 +5495,19 @@
        after_core_reset_checks();
      end
  
@@ -938,7 +951,7 @@
      configure(random_word(), MIX_RESET, 32'h0000_0070, 32'h7FF, 100, 48);
      start_run();
      wait_idle(20000);
-@@ -5967,7 +6783,7 @@
+@@ -5967,7 +6786,7 @@
                     REG_IRQ_ENABLE, REG_CHECK};
      rw_mask    = '{32'hFFFF_FFFF, 32'h0000_FFFF, 32'h0000_FFFF, 32'h0000_1FFF, 32'hFFFF_FFFF, 32'h0000_01FF,
                     32'hFFFF_FFFF, 32'h0000_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
@@ -947,7 +960,7 @@
      foreach (rw_address[i]) begin
        expected = cfg[rw_address[i] >> 2];
        reg_write(rw_address[i], 32'hFFFF_FFFF);
-@@ -6011,6 +6827,7 @@
+@@ -6011,6 +6830,7 @@
      draw_t        cmd;
      logic [511:0] entry;
      logic [63:0]  record;
@@ -955,7 +968,7 @@
  
      load_vectors("pattern", cases);
      at = 1;
-@@ -6098,6 +6915,24 @@
+@@ -6098,6 +6918,24 @@
        end
        at += 7;
      end
@@ -980,7 +993,7 @@
    endtask
  
    // START OF A RUN
-@@ -6208,6 +7043,38 @@
+@@ -6208,6 +7046,38 @@
      fetch_inject.delete();
      read_inject.delete();
      unknown_cq_edges.delete();
@@ -1019,7 +1032,7 @@
      bench_ready = 1'b1;
    endtask
  
-@@ -6317,6 +7184,7 @@
+@@ -6317,6 +7187,7 @@
    // cases begin with a reset in mid-traffic, which would hide what the
    // start left behind, so traffic over the whole window is judged first.
    task automatic power_up_random();
@@ -1027,7 +1040,7 @@
      note($sformatf("random start, %s first", test_name));
      case (test_name)
        "reset_core": begin
-@@ -6324,8 +7192,31 @@
+@@ -6324,8 +7195,31 @@
          ctl_first_reset();
        end
        "reset_ctl": begin
@@ -1060,7 +1073,7 @@
        end
        default: begin
          first_reset(1'b1, 1'b1, CORE_RESET_MIN);
-@@ -6348,6 +7239,7 @@
+@@ -6348,6 +7242,7 @@
        @(negedge clk);
      end
      check_known_outputs(1'b1, 1'b1, "before traffic");
@@ -1068,7 +1081,7 @@
  
      watchdog_cycles = cycle + 40000;
      device_defaults();
-@@ -6382,6 +7274,8 @@
+@@ -6382,6 +7277,8 @@
        "check_write": return 14;
        "check_reset": return 15;
        "check_regs":  return 16;
@@ -1077,7 +1090,7 @@
        default:      return 0;
      endcase
    endfunction
-@@ -6544,6 +7438,26 @@
+@@ -6544,6 +7441,26 @@
          test_done = 1'b1;
        end
      end
@@ -1104,20 +1117,19 @@
    end
  
    initial begin
---- a/tb/qex_tb_pkg.sv	2026-12-26 17:08:08.606582531 +0000
-+++ b/tb/qex_tb_pkg.sv	2026-12-26 17:08:08.609601952 +0000
-@@ -87,7 +87,9 @@
+--- a/tb/qex_tb_pkg.sv	2026-12-26 17:57:13.597317159 +0000
++++ b/tb/qex_tb_pkg.sv	2026-12-26 17:57:13.600065032 +0000
+@@ -87,7 +87,8 @@
    localparam logic [31:0] IRQ_ERROR    = 32'h1;
    localparam logic [31:0] IRQ_DONE     = 32'h2;
    localparam logic [31:0] IRQ_OVERFLOW = 32'h4;
 -  localparam logic [31:0] IRQ_ALL      = 32'h7;
-+  localparam logic [31:0] IRQ_ALL      = 32'h7;     // the log and DONE bits
 +  localparam logic [31:0] IRQ_READY    = 32'h8;
-+  localparam logic [31:0] IRQ_BITS     = 32'hF;
++  localparam logic [31:0] IRQ_ALL      = 32'hF;
  
    localparam logic [1:0] RESP_OKAY   = 2'b00;
    localparam logic [1:0] RESP_SLVERR = 2'b10;
-@@ -241,6 +243,31 @@
+@@ -241,6 +242,31 @@
      return cmd;
    endfunction
  

@@ -24,7 +24,7 @@ sdc = ["constraints/nvme_qex_scan_shift.sdc"]
 start = "build/pnr/8_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 layers = ["M6", "M7", "V5", "V6"]
-except = ["spare_14_flop", "spare_20_flop"]
+except = ["spare_15_flop", "spare_20_flop"]
 reason = "the two spare flops that hold READY and IRQ_ENABLE bit 3 are new sinks of the tree, each on the nearest leaf of the clock that its register group uses; no tree cell, place or wire of M6 and M7 changes"
 
 # ECO TARGETS

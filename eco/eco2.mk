@@ -196,13 +196,20 @@ ECO2_LEVEL_VARIABLES = ECO2_LEVEL=1 SIGNOFF_TOML=$(ECO2_TOML) FINAL_STAGE=eco2 F
   PROVE_THROUGH=$(ECO2_SYNTH_NETLIST) FLOORPLAN_CHECK_DB=$(ECO2_FINAL_DB) FLOORPLAN_CHECK_NETLIST=$(ECO2_SYNTH_NETLIST) \
   FLOORPLAN_CHECK_FLAGS=--final
 
-.PHONY: signoff-eco2 signoff-1g-eco2 handoff-eco2 handoff-1g-eco2 handoff-check-eco2 handoff-check-1g-eco2
+.PHONY: signoff-eco2 signoff-1g-eco2 own-checks-eco2 own-checks-1g-eco2 handoff-eco2 handoff-1g-eco2 handoff-check-eco2 handoff-check-1g-eco2
 
 signoff-eco2: $(ECO2_SRC)/applied $(ECO2_SYNTH_NETLIST)
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO2_LEVEL_VARIABLES) signoff-level
 
 signoff-1g-eco2:
 	@$(GRADE_MAKE) signoff-eco2
+
+# The own checks alone, without the sign-off command.
+own-checks-eco2: $(ECO2_SRC)/applied $(ECO2_SYNTH_NETLIST)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO2_LEVEL_VARIABLES) own-checks
+
+own-checks-1g-eco2:
+	@$(GRADE_MAKE) own-checks-eco2
 
 handoff-eco2:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO2_LEVEL_VARIABLES) handoff

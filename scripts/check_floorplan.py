@@ -272,8 +272,9 @@ def check_chains(check, design, settings):
 def check_spares(check, design, settings):
     prefix = settings["spare_prefix"]
     spares = [name for name in design["components"] if name.startswith(prefix)]
+    # Taps, fill and decap are no design cells; a finished layout has them all.
     cells = sum(1 for name, (master, *_) in design["components"].items()
-                if not name.startswith(prefix) and master != SRAM and not master.startswith("TAPCELL"))
+                if not name.startswith(prefix) and master != SRAM and not master.startswith(("TAPCELL", "FILLER", "DECAP")))
     loose = [name for name in spares if design["status"][name] != "FIXED"]
     check.expect(not loose, f"{len(loose)} spare cells are not FIXED, such as {min(loose, default='')}")
     share = 100.0 * len(spares) / max(cells, 1)

@@ -16,7 +16,10 @@ requirements and that section, before the grade was laid out. Cases 50
 and 51 come from the review of revision B's plan, and cases 52 to 59 from a
 second reviewer who saw only the requirements and the plan's section on
 revision B, after the placed trials and before the spare cells were laid
-out. The last column names the bench run, model check or flow run in this repository
+out. Cases 60 to 63 come from the review of the plan's section on the
+metal-only ECO of release 2.2 (the READY interrupt), by a reviewer who saw
+only the requirements and that section, before the patches were written.
+The last column names the bench run, model check or flow run in this repository
 that covers the case.
 
 .. list-table::
@@ -600,3 +603,48 @@ that covers the case.
      - The plan now takes the nearest of the shortest chains, any chain
        where all are equal.
      - plan (Revision B)
+   * - 60
+     - START whose pulse reaches the core in the first cycle with CLEARING
+       low is taken and clears READY; a READY set a cycle after CLEARING
+       falls would then rise again while RUNNING, and stay with ``irq``
+       high through the run, since START is ignored while RUNNING.
+     - high
+     - READY is set on the edge on which CLEARING falls, from the sweep's
+       last cycle (CLEARING high, its next value low), so it reads 1 in the
+       first cycle with CLEARING low, and a clear wins over a set on the
+       same edge. No third flop is needed.
+     - bench ``test=ready_start`` (run ``reset_both,ready_start``): START
+       written in each control cycle around the set, after a 4-cycle reset
+       and one of the minimum length, READY and ``irq`` low through the run
+       when START is taken; model vectors ``ready.hex``
+   * - 61
+     - A core reset longer than the sweep: the sweep ends under the reset,
+       the one-cycle set falls inside the reset's clear, and READY stays 0
+       after the release, so software that waits for it after power-on
+       waits for ever.
+     - high
+     - READY also sets on the first edge after the core reset's release
+       when the sweep has already ended, from the sweep's delayed copy of
+       the reset.
+     - bench ``test=reset_core`` (resets of 4 to 400 cycles, the minimum
+       length among them, READY set once after each) and ``test=reset_both``,
+       also from random start states (``make bench-random-starts``)
+   * - 62
+     - READY has no acknowledge, so a handler that reads IRQ_STATUS and
+       returns is entered again at once while READY stays set.
+     - medium
+     - The handler masks READY by writing 0 to IRQ_ENABLE bit 3, as for bit
+       1, and the specification says so. No write-to-clear, to keep the
+       change within the spares.
+     - bench ``test=ready`` (run ``ready,errors,dealloc_read``): enable,
+       ``irq`` high, mask, ``irq`` low in the next control cycle with READY
+       still set; byte strobes on bit 3
+   * - 63
+     - ``irq`` held through a reset of both domains, if the divider stopped
+       ``ctl_clk`` while both resets are asserted.
+     - low
+     - None: the divider's phase toggles through every reset, so the control
+       domain is clocked while it is cleared, and ``irq`` is gated by the
+       control reset once that is taken.
+     - bench ``test=reset_both``: both resets with READY enabled and ``irq``
+       high, ``irq`` low from the cycle in which the control reset is taken

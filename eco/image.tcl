@@ -8,8 +8,9 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_def $::env(IMAGE_DEF)
 set block [ord::get_db_block]
 
-# Cells without wires. The spares that the change uses are highlighted, and
-# so are the nets that it routed or branched, from the route stage's plan.
+# Cells without wires. The spares that the change uses are highlighted, the
+# nets that it routed again in one colour and the old nets that it branched,
+# whole, in another, from the route stage's plan.
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Layers/*" visible false
@@ -26,8 +27,14 @@ foreach inst [$block getInsts] {
 set channel [open $::env(IMAGE_PLAN)]
 foreach line [split [string trim [read $channel]] "\n"] {
   set fields [split $line "\t"]
-  set name [lindex $fields [expr {[lindex $fields 0] eq "branch" ? 2 : 1}]]
-  select -type Net -name $name -highlight 0
+  switch -- [lindex $fields 0] {
+    reroute {
+      select -type Net -name [lindex $fields 1] -highlight 0
+    }
+    branch {
+      select -type Net -name [lindex $fields 2] -highlight 2
+    }
+  }
 }
 close $channel
 

@@ -15,7 +15,7 @@ gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Layers/*" visible false
 foreach inst [$block getInsts] {
-  if {![string match $spare_prefix* [$inst getName]]} {
+  if {![string match $spare_prefix* [$inst getName]] || [string match TIE* [[$inst getMaster] getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {

@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] load_layout.tcl]
 
 set used {}
 foreach inst [$block getInsts] {
-  if {![string match $spare_prefix* [$inst getName]]} {
+  if {![string match $spare_prefix* [$inst getName]] || [string match TIE* [[$inst getMaster] getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -28,9 +28,19 @@ foreach inst $used {
   }
 }
 
-# WORST PATHS THROUGH THE NEW LOGIC
+set flop_inputs {}
+foreach inst $used {
+  foreach pin {D SI} {
+    if {[$inst findITerm $pin] ne "NULL"} {
+      lappend flop_inputs [get_pins [$inst getName]/$pin]
+    }
+  }
+}
+
+# WORST PATHS THROUGH AND INTO THE NEW LOGIC
 set delay [expr {$::env(CHECK_CORNER) eq "FF" ? "min" : "max"}]
 report_checks -path_delay $delay -through $outputs -group_path_count 12 -endpoint_path_count 1 -format end
+report_checks -path_delay $delay -to $flop_inputs -group_path_count 6 -endpoint_path_count 1 -format end
 report_checks -path_delay $delay -through $outputs -group_path_count 3 -fields {slew cap} -digits 1
 
 # NEW CLOCK SINKS

@@ -1,5 +1,5 @@
---- a/tb/nvme_qex_tb.sv	2026-12-26 17:57:13.597085735 +0000
-+++ b/tb/nvme_qex_tb.sv	2026-12-26 17:57:13.599801609 +0000
+--- a/tb/nvme_qex_tb.sv	2026-12-26 19:24:07.078741265 +0000
++++ b/tb/nvme_qex_tb.sv	2026-12-26 19:35:09.795690136 +0000
 @@ -712,6 +712,52 @@
    bit           axi_r_waiting;
    logic [33:0]  axi_r_held;
@@ -61,7 +61,86 @@
      if (!cfg_prev_valid) begin
        cfg_prev = cfg;
      end
-@@ -1857,6 +1904,273 @@
+@@ -1192,6 +1239,11 @@
+           break;
+         end
+       end
++      for (int i = timeouts.size() - 1; i >= 0; i--) begin
++        if (int'(timeouts[i].cid) == cid) begin
++          close_timeout(i);
++        end
++      end
+     end else if (id_state[cid] != ID_FREE) begin
+       fail($sformatf("command ID %0d issued again while outstanding", cid));
+     end
+@@ -1483,42 +1535,46 @@
+   // Reads whose data the device dropped are timed out between two and three
+   // passes of the scan after their CQ entry.
+   task automatic watch_timeouts();
+-    int          cid;
+-    int          pass;
+-    logic [63:0] record;
+-    bit          found;
++    int cid;
++    int pass;
+     pass = timeout_pass();
+     for (int i = timeouts.size() - 1; i >= 0; i--) begin
+-      cid    = int'(timeouts[i].cid);
+-      record = error_record(ERR_MISSING_READ, cid, 0, 0, 0);
++      cid = int'(timeouts[i].cid);
+       if (id_state[cid] == ID_READ_WAIT && cycle >= int'(timeouts[i].cq_edge) + 2 * pass - 8) begin
+         id_state[cid] = ID_TIMED_OUT;
+         live_ids--;
+         if (timeouts[i].good) begin
+-          expect_record(record, 1'b0);
++          expect_record(error_record(ERR_MISSING_READ, cid, 0, 0, 0), 1'b0);
+         end
+       end
+       if (cycle >= int'(timeouts[i].cq_edge) + 3 * pass + 64) begin
+         if (id_state[cid] == ID_TIMED_OUT) begin
+           free_read(cid);
+         end
+-        if (timeouts[i].good) begin
+-          found = 1'b0;
+-          foreach (records_may[j]) begin
+-            if (!found && records_may[j] == record) begin
+-              records_may.delete(j);
+-              found = 1'b1;
+-            end
+-          end
+-          if (found) begin
+-            records_must.push_back(record);
+-          end
+-        end
+-        timeouts.delete(i);
++        close_timeout(i);
+       end
+     end
+   endtask
+ 
++  // An entry closes at its deadline, or earlier when the block issues its
++  // ID again, which it does only after the time-out. A stale entry would
++  // time out the next read on that ID early. A good read's MISSING_READ is
++  // owed from then on.
++  function automatic void close_timeout(input int index);
++    logic [63:0] record;
++    record = error_record(ERR_MISSING_READ, int'(timeouts[index].cid), 0, 0, 0);
++    if (timeouts[index].good) begin
++      foreach (records_may[j]) begin
++        if (records_may[j] == record) begin
++          records_may.delete(j);
++          records_must.push_back(record);
++          break;
++        end
++      end
++    end
++    timeouts.delete(index);
++  endfunction
++
+   // READ DATA
+   task automatic read_lba_done(input logic [20:0] tuser, input int first_edge,
+                                input int corrupt_beat, input int source);
+@@ -1857,6 +1913,273 @@
      end
    endtask
  
@@ -335,7 +414,7 @@
    // EVERY RISING EDGE
    // Transfers at the edge that takes a reset still count, so the watchers
    // run before the reset state moves on.
-@@ -1870,8 +2184,11 @@
+@@ -1870,8 +2193,11 @@
      bit closed;
      cycle++;
      ctl_edge = (ctl_phase === 1'b1);
@@ -347,7 +426,7 @@
      if (monitors_on && !closed) begin
        watch_sq();
        watch_fetch();
-@@ -1895,6 +2212,7 @@
+@@ -1895,6 +2221,7 @@
      watch_axi();
      track_resets();
      check_phase();
@@ -355,7 +434,7 @@
      if (cycle > watchdog_cycles) begin
        fail("watchdog: the test did not finish in time");
      end
-@@ -2217,6 +2535,8 @@
+@@ -2217,6 +2544,8 @@
    logic [31:0] read_data;
    logic [1:0]  read_response;
    bit          read_lost;
@@ -364,7 +443,7 @@
  
    // A transfer that waits this long for its answer out of reset has been lost.
    localparam int AXI_PATIENCE = 400;
-@@ -2343,6 +2663,8 @@
+@@ -2343,6 +2672,8 @@
        r_done         = 1'b0;
        read_data      = 'x;
        read_response  = 2'bxx;
@@ -373,7 +452,7 @@
        s_axil_araddr  = read_address;
        s_axil_arvalid = 1'b1;
        s_axil_rready  = 1'b0;
-@@ -2365,6 +2687,10 @@
+@@ -2365,6 +2696,10 @@
            if (ar_fire) begin
              s_axil_arvalid = 1'b0;
              s_axil_araddr  = 12'(random_below(4096));
@@ -384,7 +463,7 @@
            end
            s_axil_rready = !s_axil_arvalid && !r_done && chance(75);
          end
-@@ -2372,6 +2698,9 @@
+@@ -2372,6 +2707,9 @@
        s_axil_arvalid = 1'b0;
        s_axil_rready  = 1'b0;
        s_axil_araddr  = 12'(random_below(4096));
@@ -394,7 +473,7 @@
        if (read_mode > 0) begin
          if (read_lost) begin
            fail($sformatf("read of 0x%03h lost out of control reset", read_address));
-@@ -3989,6 +4318,9 @@
+@@ -3989,6 +4327,9 @@
          @(negedge clk);
        end
        wait_cycles(16);
@@ -404,7 +483,7 @@
        account_log();
      end
  
-@@ -4149,7 +4481,7 @@
+@@ -4149,7 +4490,7 @@
        reg_expect(rw_address[i], cfg[rw_address[i] >> 2], rw_mask[i], "reset value");
      end
      reg_expect(REG_IRQ_ENABLE, 32'h0, IRQ_ALL, "IRQ_ENABLE after reset");
@@ -413,7 +492,7 @@
      reg_expect(REG_ERRLOG_LEVEL, 32'h0, 32'hFFFF_001F, "ERRLOG_LEVEL after reset");
      reg_expect(REG_ERRLOG_LO, 32'h0, '1, "ERRLOG_LO of an empty log");
      reg_expect(REG_ERRLOG_HI, 32'h0, '1, "ERRLOG_HI of an empty log");
-@@ -4345,7 +4677,415 @@
+@@ -4345,7 +4686,415 @@
      report_run("registers");
    endtask
  
@@ -829,7 +908,7 @@
    bit control_traffic_on;
    bit control_traffic_running;
  
-@@ -4401,9 +5141,10 @@
+@@ -4401,9 +5150,10 @@
    endtask
  
    task automatic test_reset_core();
@@ -841,7 +920,7 @@
      random_bases();
      configure(random_word(), MIX_RESET, 32'h0000_0070, 32'h7FF, 0, 48);
      start_run();
-@@ -4465,6 +5206,44 @@
+@@ -4465,6 +5215,44 @@
        after_core_reset_checks();
      end
  
@@ -886,7 +965,7 @@
      configure(random_word(), MIX_RESET, 32'h0000_0070, 32'h7FF, 100, 48);
      start_run();
      wait_idle(20000);
-@@ -4479,8 +5258,35 @@
+@@ -4479,8 +5267,35 @@
      logic [31:0] status;
      bit          lost;
      int          sq_before;
@@ -922,7 +1001,7 @@
      random_bases();
      configure(random_word(), MIX_RESET, LENGTH_RESET, WINDOW_RESET, 0, 40);
      start_run();
-@@ -4580,7 +5386,7 @@
+@@ -4580,7 +5395,7 @@
  
    task automatic test_reset_both();
      int restarts;
@@ -931,7 +1010,7 @@
      device_defaults();
      random_bases();
      configure(random_word(), MIX_RESET, 32'h0000_0070, 32'h7FF, 0, 48);
-@@ -4689,6 +5495,19 @@
+@@ -4689,6 +5504,19 @@
        after_core_reset_checks();
      end
  
@@ -951,7 +1030,7 @@
      configure(random_word(), MIX_RESET, 32'h0000_0070, 32'h7FF, 100, 48);
      start_run();
      wait_idle(20000);
-@@ -5967,7 +6786,7 @@
+@@ -5967,7 +6795,7 @@
                     REG_IRQ_ENABLE, REG_CHECK};
      rw_mask    = '{32'hFFFF_FFFF, 32'h0000_FFFF, 32'h0000_FFFF, 32'h0000_1FFF, 32'hFFFF_FFFF, 32'h0000_01FF,
                     32'hFFFF_FFFF, 32'h0000_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
@@ -960,7 +1039,7 @@
      foreach (rw_address[i]) begin
        expected = cfg[rw_address[i] >> 2];
        reg_write(rw_address[i], 32'hFFFF_FFFF);
-@@ -6011,6 +6830,7 @@
+@@ -6011,6 +6839,7 @@
      draw_t        cmd;
      logic [511:0] entry;
      logic [63:0]  record;
@@ -968,7 +1047,7 @@
  
      load_vectors("pattern", cases);
      at = 1;
-@@ -6098,6 +6918,24 @@
+@@ -6098,6 +6927,24 @@
        end
        at += 7;
      end
@@ -993,7 +1072,7 @@
    endtask
  
    // START OF A RUN
-@@ -6208,6 +7046,38 @@
+@@ -6208,6 +7055,38 @@
      fetch_inject.delete();
      read_inject.delete();
      unknown_cq_edges.delete();
@@ -1032,7 +1111,7 @@
      bench_ready = 1'b1;
    endtask
  
-@@ -6317,6 +7187,7 @@
+@@ -6317,6 +7196,7 @@
    // cases begin with a reset in mid-traffic, which would hide what the
    // start left behind, so traffic over the whole window is judged first.
    task automatic power_up_random();
@@ -1040,7 +1119,7 @@
      note($sformatf("random start, %s first", test_name));
      case (test_name)
        "reset_core": begin
-@@ -6324,8 +7195,31 @@
+@@ -6324,8 +7204,31 @@
          ctl_first_reset();
        end
        "reset_ctl": begin
@@ -1073,7 +1152,7 @@
        end
        default: begin
          first_reset(1'b1, 1'b1, CORE_RESET_MIN);
-@@ -6348,6 +7242,7 @@
+@@ -6348,6 +7251,7 @@
        @(negedge clk);
      end
      check_known_outputs(1'b1, 1'b1, "before traffic");
@@ -1081,7 +1160,7 @@
  
      watchdog_cycles = cycle + 40000;
      device_defaults();
-@@ -6382,6 +7277,8 @@
+@@ -6382,6 +7286,8 @@
        "check_write": return 14;
        "check_reset": return 15;
        "check_regs":  return 16;
@@ -1090,7 +1169,7 @@
        default:      return 0;
      endcase
    endfunction
-@@ -6544,6 +7441,26 @@
+@@ -6544,6 +7450,26 @@
          test_done = 1'b1;
        end
      end
@@ -1117,8 +1196,8 @@
    end
  
    initial begin
---- a/tb/qex_tb_pkg.sv	2026-12-26 17:57:13.597317159 +0000
-+++ b/tb/qex_tb_pkg.sv	2026-12-26 17:57:13.600065032 +0000
+--- a/tb/qex_tb_pkg.sv	2026-12-26 19:24:07.078920521 +0000
++++ b/tb/qex_tb_pkg.sv	2026-12-26 19:24:07.086497092 +0000
 @@ -87,7 +87,8 @@
    localparam logic [31:0] IRQ_ERROR    = 32'h1;
    localparam logic [31:0] IRQ_DONE     = 32'h2;

@@ -119,6 +119,23 @@ def trim_branch(routing, layer, box):
     return "\n      NEW ".join(kept), cut
 
 
+# The supply pins go to the end of PINS. The database that reads the DEF
+# then holds its pins in the order of the release's, whose supply pins came
+# last, so that the abstract lists them in release 1.2's order; the DEF
+# written from it puts them first again.
+def supplies_last(text):
+    start = re.search(r"^PINS \d+ ;\n", text, re.M)
+    end = re.search(r"^END PINS\n", text, re.M)
+    if not start or not end:
+        raise Failure("the base DEF has no PINS section")
+    entries = re.findall(r"^\s*- .*?;\s*$\n", text[start.end():end.start()], re.M | re.S)
+    if "".join(entries) != text[start.end():end.start()]:
+        raise Failure("unparsed text in PINS")
+    supplies = [entry for entry in entries if re.search(r"\+ USE (POWER|GROUND)", entry)]
+    signals = [entry for entry in entries if entry not in supplies]
+    return text[:start.end()] + "".join(signals + supplies) + text[end.start():]
+
+
 # The wiring statements of a net, with each point written out in full, as
 # a set.
 def statements(routing):
@@ -195,6 +212,7 @@ def main():
         print(f"SPLICE FAIL: {failure}")
         return 1
 
+    head = supplies_last(head)
     with open(arguments.out, "w") as handle:
         handle.write(head)
         handle.write(f"NETS {len(order)} ;\n")

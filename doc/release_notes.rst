@@ -2,7 +2,8 @@ Release notes
 =============
 
 Releases 1.0 to 1.3 are the 875 MHz grade, release 1.4 adds the 1 GHz
-grade, and releases 2.0 and 2.1 are revision B of both. Each release's figures come
+grade, releases 2.0 and 2.1 are revision B of both, and release 2.2, not
+yet made, is a metal-only ECO of release 2.1. Each release's figures come
 from the run that the text names; the records are in ``runs/``. Main builds
 only the latest revision. An earlier release is rebuilt from its own
 commit, in a clone with an empty build folder:
@@ -20,6 +21,38 @@ release    commit     rebuilt by
 2.0        aca3854    ``make signoff`` (both grades of revision B)
 2.1        34d4ebe    ``make signoff`` (both grades of revision B)
 =========  =========  ==========================================================
+
+Release 2.2 (not made)
+----------------------
+
+Release 2.2 adds the READY interrupt (IRQ_STATUS and IRQ_ENABLE bit 3: the
+shadow's clearing sweep and the core reset have both ended) to release 2.1
+as a metal-only ECO of both grades. Its configurations are
+``signoff/nvme_qex_eco2.toml`` and ``signoff/nvme_qex_1g_eco2.toml``. The
+release itself (``make signoff --record`` and ``--release`` of all four
+configurations from a clean clone, then ``make handoff-check``) has not
+been run; what follows comes from runs 30 to 32 in the working build.
+
+* The start is each grade's release 2.1 database, rebuilt by make from the
+  locked RTL, constraints and flow; its DEF equals run 28's (sha256
+  afe28739... and 898d7de9...).
+* 22 spares at 875 MHz and 24 at 1 GHz (two flops, two buffers and the
+  gates) carry the change, with no cell added, removed, resized or moved.
+  Each new flop joins a shortest chain (chains stay at 840 and 841 flops)
+  and the nearest leaf of its clock.
+* Masks, from a layer-by-layer comparison of release 2.1's GDS with the
+  ECO's (``make eco2-masks``): M1, V1, M2, V2, M3, V3, M4, V4 and M5
+  change; every layer below M1, V5, M6, V6 and M7 is the same at both
+  grades. Sign-off's frozen check holds the base layers, the clock tree and
+  M6, M7, V5 and V6 (45 and 49 nets rerouted).
+* Setup at SS is +176.7 and +138.9 ps (release 2.1: +176.8 and +139.0),
+  hold at FF +5.3 and +7.0 ps, power and drop release 2.1's (run 31).
+* The bench patch mends the bench's time-out bookkeeping, which release
+  2.1's locked bench shares, after run 31's gate-level runs met it.
+* The 875 MHz ECO configuration gives SIGNOFF PASS with every own check
+  (run 32). At 1 GHz run 31 passed 28 checks and run 32 the four that the
+  bench feeds, on the same layout. ``make handoff-check`` passes every view
+  of both ECO layouts, pins in release 1.2's order.
 
 Release 2.1
 -----------

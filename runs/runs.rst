@@ -356,6 +356,40 @@ reached sign-off.
      - 9,653, 9,708
      - 55,073, 55,509
      - ``29-release-2.1.rst``
+   * - 30 ECO of 2.1, READY
+     - 230d8fa to 92471fe
+     - ECO layouts of both grades; frozen, slack and electrical PASS
+     - +176.7, +138.9
+     - 0
+     - +7.1, +7.0
+     - 0
+     - 0 (router)
+     - 9,653, 9,708
+     - 55,073, 55,509 (22, 24 spares used)
+     - ``30-eco-2.2-layout.rst``
+   * - 31 ECO sign-off
+     - 92471fe
+     - sign-off of both ECO configurations: 28 passed, gatesim FAIL (bench)
+     - +176.7, +138.9
+     - 0
+     - +5.3, +7.0
+     - 0
+     - 0
+     - 9,653, 9,708
+     - 55,073, 55,509
+     - ``31-eco-2.2-signoff.rst``
+   * - 32 ECO sign-off, fixed bench
+     - 772fb48
+     - 875 MHz: SIGNOFF PASS, every own check; 1 GHz: bench, coverage,
+       mutants and gatesim PASS
+     - +176.7, +138.9
+     - 0
+     - +5.3, +7.0
+     - 0
+     - 0
+     - 9,653, 9,708
+     - 55,073, 55,509
+     - ``31-eco-2.2-signoff.rst``
 
 Closed and open
 ---------------

@@ -118,5 +118,17 @@ neighbours moved                0                 2
 chains                          840 to 841        840 to 841
 ==============================  ================  ================
 
+Checks of the stages on a bad input
+-----------------------------------
+
+Each own check of the ECO stages was seen to fail: the route check on the
+first splice (12 rule violations and 7 wiring faults, above), the tap search
+on a function that no net carries (``TAPS FAIL: no net carries never``, exit
+1), and the list of new clock sinks against a configuration that excepts
+another flop (``ECO new clock sinks spare_15_flop spare_20_flop, but ...
+excepts spare_14_flop spare_20_flop``). The two-step netlist proof shares
+the hand-off check's bad input (``make checks-fail-demo``) only for the
+release netlist; it was not run on a broken ECO netlist.
+
 Not checked in this run: the bench, coverage and mutants of the patched
 copy, power, drop, DRC and the own checks, which run 31 covers.

@@ -145,6 +145,17 @@ Pictures: ``nvme_qex_eco2.png`` and ``nvme_qex_1g_eco2.png`` show the used
 spares and, highlighted, the nets that the ECO routed or branched (the
 branched nets whole, upper wiring included).
 
+CI
+--
+
+``.ci/run`` on commit 75a9afe, alone in a clean clone with an empty
+``HOME``, passed in 933 s: sign-off's function checks 931 s, the flow
+branch 681 s (SRAM shares 114 s, 1 GHz placement 267 s), and the new ECO
+branch 796 s, in which sign-off builds the patched bench once for each ECO
+configuration, side by side. Sign-off has no way to share one build
+between the two configurations. An earlier run on 32bc830 took 908 s with
+a sign-off run beside it.
+
 Not run: the clean-clone ``make signoff --record``, the ``--release`` runs
 and ``make handoff-check`` of all four configurations that make release
 2.2, a whole 1 GHz run with the fixed bench, power at TT and leakage of the

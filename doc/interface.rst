@@ -152,7 +152,7 @@ order, with exactly 32 beats on ``wd_``, ``wd_tlast`` on the last, and
 carries pattern words 4b to 4b+3 of the LBA (below), word 4b in bits 31:0.
 Requests are taken at one per 32 beats in steady state, and the block keeps
 ``wd_tvalid`` high without gaps while requests are queued and ``wd_tready``
-is high.
+is high, except in a stream of CQ entries (Throughput).
 
 A fetch is bad when its ID is not an outstanding write, or when ``fr_idx`` is
 not below the write's length. A bad fetch is logged as ``BAD_FETCH`` and is
@@ -168,7 +168,8 @@ The device returns each LBA of a read as 32 beats on ``rd_``, with
 boundaries, and the LBAs of one read may come in any order. Read data and
 the read's CQ entry may arrive in either order. The TUSER of the first beat
 names the LBA, and ``rd_tlast`` must be high on exactly the 32nd beat.
-``rd_tready`` stays high in steady state at one beat per cycle.
+``rd_tready`` stays high in steady state at one beat per cycle. A stream of
+CQ entries is not part of that steady state (Throughput).
 
 Each LBA is judged once it has arrived:
 
@@ -218,13 +219,14 @@ completion path writes an error record, so a stream of bad completions
 delays it by that many cycles. A new TIMEOUT value takes effect once the
 current scan step has run out. The ID is then freed and, if the read's
 status was good, ``MISSING_READ`` is logged. Data that arrive after that are
-unexpected. TIMEOUT must therefore be set longer than the worst skew between
-a read's data and its CQ entry at the ports.
+unexpected until the ID is issued again. TIMEOUT must therefore be set longer
+than the worst skew between a read's data and its CQ entry at the ports.
 
 An LBA whose signature version has come round a full lap of the version
 space (2^14 writes and deallocates elsewhere since it was last written)
-counts as raced, so its stale data would not be flagged. This never gives a
-false error.
+counts as raced only when its stored version falls among those issued since
+the read. Otherwise it is compared with the pattern of its stored version,
+which is its true data. This never gives a false error.
 
 Data pattern
 ------------
@@ -255,26 +257,35 @@ stepped once before each draw:
 * offset: s[31:19] & WINDOW.OFFSET_MASK, lowered to 8,192 - length where the
   range would leave the window.
 
-Each command takes a free command ID and, for a write or deallocate, the next
-version (a 14-bit counter). A read records the counter's value without
-changing it. A write or deallocate also takes a tracker entry.
+Each command takes a free command ID when it issues. A write or deallocate
+takes the version counter's value (14 bits), and the counter then steps by
+one. A read records the counter's value without changing it. A write or
+deallocate also takes a tracker entry.
 
 Ordering rules, as seen on ``sq_``:
 
 * No command is presented while it overlaps a write or deallocate that was
   presented earlier and whose CQ entry has not yet completed its release.
 * Commands that overlap each other are presented in the order in which they
-  were drawn. Commands that overlap nothing that is pending may pass held
-  ones.
-* A command that overlaps a pending write or deallocate waits in one of
-  12 holding slots. Only when every slot is full does the
-  generator stop drawing.
+  were drawn. Commands that overlap neither a pending write or deallocate
+  nor a held command may pass held ones.
+* A command that overlaps a pending write or deallocate, or a held command,
+  waits in one of 12 holding slots. While every slot is full, drawn commands
+  that need no slot go on issuing, and held ones issue as their waits end.
+  A drawn command that needs a slot then waits for one, and nothing further
+  is drawn until it has one.
 * Writes and deallocates wait, without blocking earlier-drawn reads, when the
   version counter would enter a quarter of the version space (its two top
-  bits) in which a read is still outstanding.
+  bits) in which a read is still outstanding. A drawn write or deallocate
+  that waits for this stays the drawn command, counted in STALL_CYCLES and
+  not in HOLDS, and no later-drawn command passes it.
 * At most MAX_OUTSTANDING commands are outstanding. A command is outstanding
   from its issue, when it takes its ID, until its ID is freed.
-* The block presents up to one SQ entry per cycle.
+* The block presents up to one SQ entry per cycle in a burst, while no
+  completion, fetch or read LBA is in flight. Each command writes the
+  single-port command table when it issues and its CQ entry reads it, so
+  with every command completing the block presents at most one entry every
+  two cycles.
 
 The release latency is the number of ``core_clk`` edges from the edge that
 takes a write's CQ entry to the first edge at which ``sq_valid`` is high with
@@ -295,7 +306,8 @@ offset   name               type  reset        content
 =======  =================  ====  ===========  ===================================
 0x000    ID                 RO    0x51450100   block identifier
 0x004    CONTROL            WO    0            bit 0 START, bit 1 STOP, bit 2
-                                               CLEAR_COUNTERS, bit 3 CLEAR_ERRORS
+                                               CLEAR_COUNTERS, bit 3
+                                               CLEAR_ERRORS. Reads 0.
 0x008    STATUS             RO    -            bit 0 RUNNING, bit 1 STARTED,
                                                bit 2 IDLE, bit 3 LIMIT_DONE,
                                                bit 4 CLEARING
@@ -363,17 +375,29 @@ bits and wrap.
 START sets RUNNING and STARTED, loads the generator's state from SEED and
 clears its command count. It is ignored while RUNNING or CLEARING is set.
 STOP clears RUNNING. The generator then draws nothing more. Commands that
-were drawn but not yet presented (up to two, plus those held) are presented,
-and commands that are outstanding complete as usual. RUNNING also clears when LIMIT commands have
-been drawn since START, which sets LIMIT_DONE until the next START. Every
-drawn command is presented.
-IDLE is set when no command is outstanding or held.
+were drawn but not yet presented are presented, and commands that are
+outstanding complete as usual. Besides those held, these are up to eight:
+two not yet issued, and six issued ones, of which four wait for their
+command table write and two wait in the SQ output stage. START and STOP in
+one CONTROL write act as START (STARTED set, LIMIT_DONE cleared, the
+generator loaded) but leave RUNNING clear, so nothing is drawn.
+
+RUNNING also clears when LIMIT commands have been drawn since START, which
+sets LIMIT_DONE until the next START. A LIMIT written at or below the number
+already drawn leaves RUNNING set until the generator's next draw, which is
+made, and RUNNING then clears. Every drawn command is presented.
+IDLE is set when no command is drawn and waiting, outstanding or held.
 
 A write to a configuration register takes effect from the next command
-drawn, except NSID, LBA_BASE, DATA_BASE and MAX_OUTSTANDING, which act on
-every command that issues after the write, held ones included, and CHECK,
-which acts on read LBAs as given under Read data. Bits that a register does
-not list read 0 and ignore writes.
+drawn, with these exceptions. MAX_OUTSTANDING acts on every command that
+issues after the write, held ones included. NSID, LBA_BASE and DATA_BASE are
+read when a command's table entry is written and it enters the two-entry SQ
+output stage, up to four commands after its issue, so every command that
+enters that stage after the write carries the new values, including commands
+issued before the write. CHECK acts on read LBAs as given under Read data.
+A CONTROL command acts on the third core edge after the edge at which
+``s_axil_bvalid`` rises for its write. Bits that a register does not list
+read 0 and ignore writes.
 CLEAR_COUNTERS clears every counter, and an event in the same core cycle is
 lost. CLEAR_ERRORS empties the error log and clears the dropped count and
 IRQ_STATUS bit 2. A CONTROL write is taken exactly once in the core domain.
@@ -384,6 +408,9 @@ Error log
 The log holds 16 records of 64 bits, oldest first. Records that arrive when
 it is full are dropped and counted. Up to three records can arrive in one
 cycle, and they are stored in the order ``cq_``, ``fr_``, ``rd_``.
+MISSING_READ comes from the time-out scan and is stored as a ``cq_`` record.
+A CQ entry's own record never arrives in the same cycle as a BAD_FETCH
+record, because both follow a command table read.
 
 =======  =====================================================================
 bits     content
@@ -413,16 +440,22 @@ pin rises.
 ================  =============================================================
 reset             effect
 ================  =============================================================
-``core_rst_n``    The generator stops and STARTED clears. Tracker, holding
-alone             slots, ID map, version counter, pipelines, error log and
-                  counters are cleared. The shadow is cleared to unwritten by a
-                  sweep of 256 cycles that starts when the reset is taken and
-                  runs on after release until it ends (CLEARING is set). The
-                  control registers keep their values and the AXI4-Lite port
-                  keeps working. ``ctl_phase`` keeps running.
+``core_rst_n``    The generator stops, and STARTED and LIMIT_DONE clear.
+alone             Tracker, holding slots, ID map, version counter, pipelines,
+                  error log and counters are cleared. The shadow is cleared to
+                  unwritten by a sweep of 256 cycles that starts when the
+                  reset is taken and runs on after release until it ends
+                  (CLEARING is set). CLEARING falls on the 257th core edge
+                  after the edge that takes the reset. An LBA partly taken on
+                  ``rd_`` is dropped, and the next beat taken after the reset
+                  is the first beat of an LBA. The control registers keep
+                  their values and the AXI4-Lite port keeps working.
+                  ``ctl_phase`` keeps running.
 ``ctl_rst_n``     Control registers take their reset values, and an AXI4-Lite
 alone             transaction in progress is lost. The core keeps running and
-                  uses the reset values from its next drawn command. CHECK
+                  takes each reset value as it takes a written one
+                  (Registers), so NSID, LBA_BASE and DATA_BASE change from
+                  the next command that enters the SQ output stage. CHECK
                   returns to 0 on the third ``ctl_clk`` edge after the pin
                   falls, so every LBA whose first beat is taken on ``rd_``
                   from the sixth core edge after the pin falls is judged
@@ -434,6 +467,11 @@ both              Both of the above. ``ctl_clk`` keeps running during the
                   second core edge after that, and none before. The control domain then
                   stays in reset for at least four more control cycles.
 ================  =============================================================
+
+The two resets are joint when both pins are low at one or more common
+rising edges of ``clk``. Pins that share no such edge, but of which one
+falls less than three core cycles after the other rises, may act either
+jointly or as two resets alone, and must be avoided.
 
 While a domain is in reset its ports show: ``sq_valid``, ``cq_ready``,
 ``fr_ready``, ``wd_tvalid`` and ``rd_tready`` low (core), and
@@ -447,9 +485,11 @@ reset: from an unknown start it stays unknown until the first transfer.
 
 After a core reset, and until software writes START, the block discards
 what the device still sends for the commands that it issued before the
-reset: CQ entries and read LBAs are taken, counted in DISCARDED and dropped,
-and fetch requests are answered with zero data. The device's queues must
-therefore be reset before that START, because command IDs are reused from 0.
+reset: CQ entries and read LBAs are taken, counted in DISCARDED and dropped.
+Fetch requests are answered with 32 beats of zeros and ``wd_tuser`` = {0,
+``fr_cid``}, counted in LBAS_FETCHED and not logged. The device's queues
+must therefore be reset before that START, because command IDs are reused
+from 0.
 
 Minimum lengths, in ``core_clk`` cycles:
 
@@ -474,7 +514,13 @@ requests                                    outcome
 command table: completion, fetch, checker   one access per cycle, in that
 and generator in one cycle                  priority. A write's table entry is
                                             written before its SQ entry is
-                                            presented.
+                                            presented. CQ entries taken at
+                                            consecutive edges hold off the
+                                            fetch and checker look-ups until
+                                            the first cycle without one, so
+                                            ``wd_`` and ``rd_`` stop once
+                                            their queued work runs out
+                                            (Throughput).
 shadow: completion update and checker       the completion goes first. A read
 read on one bank or word                    returns every update whose release
                                             has already happened, and may
@@ -515,6 +561,16 @@ With enough commands in flight, the block sustains one fetch answer of 32
 beats per 32 cycles on ``wd_`` and takes one beat per cycle on ``rd_``, so
 16 bytes per cycle each way, while fewer writes and deallocates are
 outstanding than tracker entries (32).
+
+A stream of CQ entries taken at consecutive edges is not part of this
+steady state. Each entry reads the command table ahead of the fetch path and
+the checker, whose look-ups then wait until the first cycle without a CQ
+entry. ``wd_`` runs on through the rest of the LBA being sent and the
+looked-up answers in its fetch queue (up to four), so for at most 160 beats
+and about 145 on average when fetches are queued ahead. ``rd_`` runs on
+through the rest of the LBA being checked and 16 beats of the next, which
+fill the checker's buffer, so for about 31 beats on average at one beat per
+cycle. Both then stop until the look-ups resume, and nothing is lost.
 
 SRAMs and scan shift
 --------------------

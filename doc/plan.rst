@@ -40,7 +40,10 @@ grid track share                       at most 20% on M6 and on M7
 outline                                rectangle, height 1.5 x width
 throughput                             16 bytes per cycle each way
                                        (goal 15.84), one SQ entry per cycle
-                                       (goal 0.95)
+                                       in a burst with the command table
+                                       otherwise idle (goal 0.95), at most
+                                       one per two cycles while every
+                                       command completes
 hazard release                         at most 10 cycles from the CQ entry
 =====================================  ======================================
 
@@ -152,7 +155,11 @@ Throughput. One LBA is 32 beats of 16 bytes. The pattern generator looks up
 the next LBA while the current one streams, and the checker buffers 16 beats
 while it looks up an LBA, so both sides run at one beat per cycle without
 gaps. The command table takes one access per cycle. Four requesters share it,
-and each data path needs one access per 32 cycles.
+and each data path needs one access per 32 cycles. The completion path comes
+first, so CQ entries taken at consecutive edges stop both data paths once
+their looked-up work runs out. Every command also takes two table accesses,
+its write at issue and its CQ entry's read, and these bound the SQ rate with
+completions given under Targets.
 
 Floorplan
 ---------

@@ -1,6 +1,6 @@
---- a/doc/interface.rst	2026-12-26 16:17:56.599445223 +0000
-+++ b/doc/interface.rst	2026-12-26 16:27:43.842250733 +0000
-@@ -320,11 +320,12 @@
+--- a/doc/interface.rst	2026-12-27 07:04:11.657997083 +0000
++++ b/doc/interface.rst	2026-12-27 07:04:12.661873718 +0000
+@@ -332,11 +332,12 @@
  0x038    DATA_BASE_LO       RW    0            PRP1 base
  0x03C    DATA_BASE_HI       RW    0
  0x040    IRQ_ENABLE         RW    0            bit 0 ERROR, bit 1 DONE,
@@ -15,7 +15,7 @@
  0x048    ERRLOG_LEVEL       RO    -            [4:0] records held, [31:16]
                                                 records dropped (saturating)
  0x04C    ERRLOG_LO          RO    -            oldest record, bits 31:0 (0 when
-@@ -357,8 +358,8 @@
+@@ -369,8 +370,8 @@
  0x0C0    LBAS_UNEXPECTED    RO    0            read LBAs not expected
  =======  =================  ====  ===========  ===================================
  
@@ -26,9 +26,9 @@
  
  START sets RUNNING and STARTED, loads the generator's state from SEED and
  clears its command count. It is ignored while RUNNING or CLEARING is set.
-@@ -369,6 +370,20 @@
- drawn command is presented.
- IDLE is set when no command is outstanding or held.
+@@ -388,6 +389,20 @@
+ made, and RUNNING then clears. Every drawn command is presented.
+ IDLE is set when no command is drawn and waiting, outstanding or held.
  
 +READY tells software that the shadow clear after a core reset has ended
 +and START can be written. It is a core domain flag, read by the control
@@ -45,21 +45,21 @@
 +it.
 +
  A write to a configuration register takes effect from the next command
- drawn, except NSID, LBA_BASE, DATA_BASE and MAX_OUTSTANDING, which act on
- every command that issues after the write, held ones included, and CHECK,
-@@ -419,14 +434,19 @@
-                   sweep of 256 cycles that starts when the reset is taken and
-                   runs on after release until it ends (CLEARING is set). The
-                   control registers keep their values and the AXI4-Lite port
--                  keeps working. ``ctl_phase`` keeps running.
-+                  keeps working. ``ctl_phase`` keeps running. READY clears
-+                  and is set again once the sweep and the reset have both
-+                  ended. IRQ_ENABLE keeps its value, so a block that was
-+                  reset with READY enabled raises ``irq`` once the shadow can
-+                  be used.
+ drawn, with these exceptions. MAX_OUTSTANDING acts on every command that
+ issues after the write, held ones included. NSID, LBA_BASE and DATA_BASE are
+@@ -450,7 +465,10 @@
+                   ``rd_`` is dropped, and the next beat taken after the reset
+                   is the first beat of an LBA. The control registers keep
+                   their values and the AXI4-Lite port keeps working.
+-                  ``ctl_phase`` keeps running.
++                  ``ctl_phase`` keeps running. READY clears and is set again
++                  once the sweep and the reset have both ended. IRQ_ENABLE
++                  keeps its value, so a block that was reset with READY
++                  enabled raises ``irq`` once the shadow can be used.
  ``ctl_rst_n``     Control registers take their reset values, and an AXI4-Lite
  alone             transaction in progress is lost. The core keeps running and
-                   uses the reset values from its next drawn command. CHECK
+                   takes each reset value as it takes a written one
+@@ -459,7 +477,8 @@
                    returns to 0 on the third ``ctl_clk`` edge after the pin
                    falls, so every LBA whose first beat is taken on ``rd_``
                    from the sixth core edge after the pin falls is judged
@@ -69,7 +69,7 @@
  both              Both of the above. ``ctl_clk`` keeps running during the
                    reset, and its phase restarts when the joint reset ends,
                    on the fourth core edge after the first of the two pins
-@@ -463,7 +483,11 @@
+@@ -503,7 +522,11 @@
  ==========================  ======  ===========================================
  
  A shorter ``core_rst_n`` pulse of at least 4 cycles still resets the core
@@ -82,7 +82,7 @@
  
  Where requests meet
  -------------------
-@@ -503,6 +527,12 @@
+@@ -549,6 +572,12 @@
  STOP and a command being presented          that command completes its
                                              transfer
  register write and the draw that reads it   the draw uses the old value

@@ -13,3 +13,21 @@ proc eco_wiring_faults {} {
 proc eco_rule_check {report} {
   detailed_route -check_only -output_drc $report -verbose 0
 }
+
+# FUNCTIONAL ECO
+# The tool's netlist update: registers, macros and ports take the signals of
+# the new netlist, cells that still serve stay with their wires, new cells
+# get a place nearby that legalization then makes legal. Returns the number
+# of nets whose pins changed.
+proc eco_take_netlist {netlist} {
+  update_netlist $netlist
+}
+
+# Setup repair of the new logic alone, with every start cell and net
+# untouchable: the repair goes on to the ends that it can reach when the
+# worst ones belong to the start layout and cannot change.
+proc eco_repair_new_logic {margin} {
+  set_opt_config -close_reachable 1
+  repair_timing -setup -setup_margin $margin -sequence {size buffer} -skip_last_gasp
+  set_opt_config -close_reachable 0
+}

@@ -56,7 +56,7 @@
       "+test=hazards +cases=build/eco2/src/tests/cases",
       "+test=ids +cases=build/eco2/src/tests/cases",
       "+test=raced +cases=build/eco2/src/tests/cases",
-      "+test=ready,errors,dealloc_read +cases=build/eco2/src/tests/cases",
+      "+test=ready,errors,dealloc_read,errlog_pop,read_timeout +cases=build/eco2/src/tests/cases",
       "+test=regs,check_regs +cases=build/eco2/src/tests/cases",
       "+test=reset_core +cases=build/eco2/src/tests/cases",
       "+test=reset_ctl,check_reset +cases=build/eco2/src/tests/cases",

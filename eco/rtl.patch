@@ -1,7 +1,13 @@
 diff -u -r a/rtl/nvme_qex.sv b/rtl/nvme_qex.sv
---- a/rtl/nvme_qex.sv	2026-12-26 16:22:06.289093401 +0000
-+++ b/rtl/nvme_qex.sv	2026-12-26 16:22:12.676157890 +0000
-@@ -162,6 +162,8 @@
+--- a/rtl/nvme_qex.sv	2026-12-27 06:55:39.957525961 +0000
++++ b/rtl/nvme_qex.sv	2026-12-27 07:22:05.229834593 +0000
+@@ -159,9 +159,14 @@
+   logic [255:0] rd_live;
+   logic         lba_valid;
+   logic [7:0]   lba_cid;
++  logic [7:0]   scan_cid;
++  logic         scan_step;
++  logic         tail_held;
  
    // SHADOW
    logic         clearing;
@@ -10,7 +16,7 @@ diff -u -r a/rtl/nvme_qex.sv b/rtl/nvme_qex.sv
    logic         up_valid;
    logic [12:0]  up_offset;
    logic [3:0]   up_len_m1;
-@@ -259,6 +261,8 @@
+@@ -259,6 +264,8 @@
      .st_idle             (idle),
      .st_limit_done       (limit_done),
      .st_clearing         (clearing),
@@ -19,7 +25,7 @@ diff -u -r a/rtl/nvme_qex.sv b/rtl/nvme_qex.sv
      .st_outstanding      (outstanding),
      .st_entries          (entries_used),
      .st_held             (held_count),
-@@ -333,6 +337,7 @@
+@@ -333,6 +340,7 @@
      .free_quarter        (free_quarter),
      .version_counter     (version_counter),
      .started             (started),
@@ -27,7 +33,7 @@ diff -u -r a/rtl/nvme_qex.sv b/rtl/nvme_qex.sv
      .running             (running),
      .limit_done          (limit_done),
      .idle                (idle),
-@@ -407,6 +412,7 @@
+@@ -407,6 +415,7 @@
      .scan_en     (scan_en),
      .core_reset  (core_reset),
      .clearing    (clearing),
@@ -35,9 +41,111 @@ diff -u -r a/rtl/nvme_qex.sv b/rtl/nvme_qex.sv
      .up_valid    (up_valid),
      .up_offset   (up_offset),
      .up_len_m1   (up_len_m1),
+@@ -458,6 +467,9 @@
+     .free_quarter     (free_quarter),
+     .lba_valid        (lba_valid),
+     .lba_cid          (lba_cid),
++    .scan_cid         (scan_cid),
++    .scan_step        (scan_step),
++    .tail_held        (tail_held),
+     .wr_live          (wr_live),
+     .rd_live          (rd_live),
+     .err_valid        (cq_err_valid),
+@@ -523,6 +535,9 @@
+     .rd_live         (rd_live),
+     .lba_valid       (lba_valid),
+     .lba_cid         (lba_cid),
++    .scan_cid        (scan_cid),
++    .scan_step       (scan_step),
++    .tail_held       (tail_held),
+     .err_valid       (rd_err_valid),
+     .err_record      (rd_err_record),
+     .ev_compared     (ev_compared),
+diff -u -r a/rtl/qex_checker.sv b/rtl/qex_checker.sv
+--- a/rtl/qex_checker.sv	2026-12-27 06:55:39.957671638 +0000
++++ b/rtl/qex_checker.sv	2026-12-27 07:45:29.346712147 +0000
+@@ -38,6 +38,9 @@
+   // READ PROGRESS TO THE COMPLETION MATCHER
+   output logic         lba_valid,
+   output logic [7:0]   lba_cid,
++  input  logic [7:0]   scan_cid,
++  input  logic         scan_step,
++  output logic         tail_held,
+ 
+   // ERRORS AND EVENTS
+   output logic         err_valid,
+@@ -303,6 +306,39 @@
+     end
+   end
+ 
++  // LBAS WHOSE LAST BEAT IS IN
++  // A last beat closes the newest LBA, which waits for its look-up or is the
++  // current one. The flag follows the LBA until its outcome reaches the
++  // completion matcher, whose time-out scan must not expire its ID meanwhile.
++  logic lookup_tail;
++  logic cur_tail;
++  logic tail_take;
++
++  assign tail_take = beat_take & rd_tlast;
++
++  always_ff @(posedge clk) begin
++    if (core_reset) begin
++      lookup_tail <= 1'b0;
++      cur_tail    <= 1'b0;
++    end else begin
++      if (header_take) begin
++        lookup_tail <= rd_tlast;
++      end else if (context_take) begin
++        lookup_tail <= 1'b0;
++      end else if (tail_take & lookup_busy) begin
++        lookup_tail <= 1'b1;
++      end
++
++      if (context_take) begin
++        cur_tail <= lookup_tail | tail_take;
++      end else if (pop_last) begin
++        cur_tail <= 1'b0;
++      end else if (tail_take & ~lookup_busy) begin
++        cur_tail <= 1'b1;
++      end
++    end
++  end
++
+   // BEAT STAGE
+   // The expected beat is registered beside the received one, so that the
+   // compare stage holds only the XOR and the OR tree.
+@@ -432,6 +468,28 @@
+     end
+   end
+ 
++  // The hold flag is registered against the ID that the scan visits next,
++  // so that the scan's expire path sees a flop. It covers every LBA whose
++  // last beat was taken before the edge that begins the visit, and may
++  // hold the scan one cycle longer than needed.
++  logic [CID_W-1:0] next_scan_cid;
++  logic             held_here;
++  logic             held_next;
++
++  assign next_scan_cid = scan_cid + 8'd1;
++  assign held_here     = (lookup_tail & (lookup_cid == scan_cid)) | (cur_tail & (cur_cid == scan_cid))
++                       | (lba_end & (x_cid == scan_cid));
++  assign held_next     = (lookup_tail & (lookup_cid == next_scan_cid)) | (cur_tail & (cur_cid == next_scan_cid))
++                       | (lba_end & (x_cid == next_scan_cid));
++
++  always_ff @(posedge clk) begin
++    if (core_reset) begin
++      tail_held <= 1'b0;
++    end else begin
++      tail_held <= scan_step ? held_next : held_here;
++    end
++  end
++
+   // ERROR RECORD
+   logic [3:0]          err_code;
+   logic [OFFSET_W-1:0] err_offset;
 diff -u -r a/rtl/qex_cmdgen.sv b/rtl/qex_cmdgen.sv
---- a/rtl/qex_cmdgen.sv	2026-12-26 16:22:06.289254192 +0000
-+++ b/rtl/qex_cmdgen.sv	2026-12-26 16:22:11.464665295 +0000
+--- a/rtl/qex_cmdgen.sv	2026-12-27 06:55:39.957799228 +0000
++++ b/rtl/qex_cmdgen.sv	2026-12-27 06:55:39.965704543 +0000
 @@ -60,6 +60,7 @@
    // STATE
    output logic [13:0]  version_counter,
@@ -54,9 +162,48 @@ diff -u -r a/rtl/qex_cmdgen.sv b/rtl/qex_cmdgen.sv
    logic        draw;
    logic        limit_reached;
    logic [31:0] drawn_count;
+diff -u -r a/rtl/qex_cqmatch.sv b/rtl/qex_cqmatch.sv
+--- a/rtl/qex_cqmatch.sv	2026-12-27 06:55:39.958016542 +0000
++++ b/rtl/qex_cqmatch.sv	2026-12-27 07:22:05.229533925 +0000
+@@ -48,6 +48,9 @@
+   // READ DATA PROGRESS FROM THE CHECKER
+   input  logic         lba_valid,
+   input  logic [7:0]   lba_cid,
++  output logic [7:0]   scan_cid,
++  output logic         scan_step,
++  input  logic         tail_held,
+ 
+   // ID STATE
+   output logic [255:0] wr_live,
+@@ -271,7 +274,9 @@
+ 
+   // TIME-OUT SCAN
+   // Visits wait while a CQ record is leaving, so that MISSING_READ never
+-  // meets another record in the same cycle.
++  // meets another record in the same cycle. They also wait while the checker
++  // holds an LBA of the visited ID whose last beat came on an earlier edge,
++  // so that a read whose data have all arrived is never timed out.
+   logic [15:0]      scan_wait;
+   logic [CID_W-1:0] scan_id;
+   logic             scan_due;
+@@ -284,11 +289,13 @@
+ 
+   assign s3_record   = s3_unknown | s3_status_err;
+   assign scan_due    = scan_wait == 16'd0;
+-  assign scan_visit  = scan_due & ~s3_record;
++  assign scan_visit  = scan_due & ~s3_record & ~tail_held;
+   assign scan_hit    = scan_visit & rd_cq[scan_id] & rd_wait[scan_id];
+   assign scan_expire = scan_hit & (age[scan_id] == 2'd2);
+   assign missing     = scan_expire & good[scan_id];
+   assign scan_age    = age[scan_id] + 2'd1;
++  assign scan_cid    = scan_id;
++  assign scan_step   = scan_visit;
+ 
+   always_ff @(posedge clk) begin
+     if (core_reset) begin
 diff -u -r a/rtl/qex_regs.sv b/rtl/qex_regs.sv
---- a/rtl/qex_regs.sv	2026-12-26 16:22:06.289587055 +0000
-+++ b/rtl/qex_regs.sv	2026-12-26 16:22:11.466090322 +0000
+--- a/rtl/qex_regs.sv	2026-12-27 06:55:39.959207517 +0000
++++ b/rtl/qex_regs.sv	2026-12-27 06:55:47.486337850 +0000
 @@ -54,6 +54,8 @@
    input  logic        st_idle,
    input  logic        st_limit_done,
@@ -75,7 +222,7 @@ diff -u -r a/rtl/qex_regs.sv b/rtl/qex_regs.sv
  
    assign strobe_mask = {{8{write_strobes[3]}}, {8{write_strobes[2]}}, {8{write_strobes[1]}}, {8{write_strobes[0]}}};
    assign new_bits    = write_data & strobe_mask;
-@@ -276,7 +278,7 @@
+@@ -276,14 +278,14 @@
          ADDR_LBA_BASE_HI:     cfg_lba_base[63:32] <= new_bits | (cfg_lba_base[63:32] & kept_bits);
          ADDR_DATA_BASE_LO:    cfg_data_base[31:0] <= new_bits | (cfg_data_base[31:0] & kept_bits);
          ADDR_DATA_BASE_HI:    cfg_data_base[63:32] <= new_bits | (cfg_data_base[63:32] & kept_bits);
@@ -84,7 +231,53 @@ diff -u -r a/rtl/qex_regs.sv b/rtl/qex_regs.sv
          ADDR_CHECK:           cfg_dealloc_read <= new_bits[1:0] | (cfg_dealloc_read & kept_bits[1:0]);
          default:              ;
        endcase
-@@ -357,10 +359,23 @@
+     end
+   end
+ 
+-  // CONTROL AND POP REQUESTS
++  // CONTROL REQUESTS
+   // Each request flop is high for one control cycle. The core takes it only
+   // in the core cycle that ends on a control edge, so exactly once.
+   logic control_write;
+@@ -291,7 +293,6 @@
+   logic stop_request;
+   logic clear_counters_request;
+   logic clear_errors_request;
+-  logic pop_request;
+ 
+   assign control_write = write_go && (write_address == ADDR_CONTROL);
+ 
+@@ -301,13 +302,11 @@
+       stop_request           <= 1'b0;
+       clear_counters_request <= 1'b0;
+       clear_errors_request   <= 1'b0;
+-      pop_request            <= 1'b0;
+     end else begin
+       start_request          <= control_write && write_data[0];
+       stop_request           <= control_write && write_data[1];
+       clear_counters_request <= control_write && write_data[2];
+       clear_errors_request   <= control_write && write_data[3];
+-      pop_request            <= read_go && (read_address == ADDR_ERRLOG_HI);
+     end
+   end
+ 
+@@ -318,7 +317,14 @@
+     cmd_stop         <= stop_request && ctl_phase;
+     counters_clear   <= clear_counters_request && ctl_phase;
+     cmd_clear_errors <= clear_errors_request && ctl_phase;
+-    errlog_pop       <= pop_request && ctl_phase;
++  end
++
++  // ERROR LOG POP
++  // An ERRLOG_HI read pops on the core edge after the control edge that
++  // takes its data, and only if that data was a record. A record that
++  // arrives in an empty log meanwhile, or after a clear on that edge, stays.
++  always_ff @(posedge clk) begin
++    errlog_pop <= read_go && (read_address == ADDR_ERRLOG_HI) && ctl_phase && (errlog_level != 5'd0) && !cmd_clear_errors;
+   end
+ 
+   // EVENT COUNTERS
+@@ -357,10 +363,23 @@
      end
    end
  
@@ -110,7 +303,7 @@ diff -u -r a/rtl/qex_regs.sv b/rtl/qex_regs.sv
  
    always_comb begin
      case (read_address)
-@@ -380,8 +395,8 @@
+@@ -380,8 +399,8 @@
        ADDR_LBA_BASE_HI:     read_word = cfg_lba_base[63:32];
        ADDR_DATA_BASE_LO:    read_word = cfg_data_base[31:0];
        ADDR_DATA_BASE_HI:    read_word = cfg_data_base[63:32];
@@ -122,8 +315,8 @@ diff -u -r a/rtl/qex_regs.sv b/rtl/qex_regs.sv
        ADDR_ERRLOG_LO:       read_word = errlog_head[31:0];
        ADDR_ERRLOG_HI:       read_word = errlog_head[63:32];
 diff -u -r a/rtl/qex_shadow.sv b/rtl/qex_shadow.sv
---- a/rtl/qex_shadow.sv	2026-12-26 16:22:06.289631659 +0000
-+++ b/rtl/qex_shadow.sv	2026-12-26 16:22:11.464058569 +0000
+--- a/rtl/qex_shadow.sv	2026-12-27 06:55:39.959310070 +0000
++++ b/rtl/qex_shadow.sv	2026-12-27 06:55:39.966074554 +0000
 @@ -4,6 +4,7 @@
    input  logic        scan_en,
    input  logic        core_reset,

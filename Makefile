@@ -456,7 +456,7 @@ include grade_1g/grade.mk
 # SIGN-OFF OF BOTH GRADES AND THEIR ECOS
 # The SRAMs' enabled shares against the plan's table, then each grade,
 # rebuilt where its stamps say so, signed off and put through every own
-# check, then each grade's metal-only ECO of release 2.2 on that layout. A
+# check, then each grade's functional ECO of release 2.2 on that layout. A
 # failure of one step does not stop the next.
 SIGNOFF_STEPS := sram-shares signoff-level signoff-1g signoff-eco2 signoff-1g-eco2
 
@@ -468,5 +468,7 @@ signoff:
 	  echo "$$step exit $$(cat $(BUILD)/$$step.status)"; [ "$$(cat $(BUILD)/$$step.status)" = 0 ] || status=1; \
 	done; exit $$status
 
-# RELEASE 2.2, THE READY INTERRUPT AS A METAL-ONLY ECO OF BOTH GRADES
-include eco/eco2.mk
+# RELEASE 2.2, A FUNCTIONAL ECO OF BOTH GRADES
+# The metal-only form of the READY change, eco/eco2.mk and its scripts, is
+# not part of the build; it runs at commit 9e1e8fe.
+include eco/functional.mk

@@ -2,7 +2,7 @@ include = ["signoff/nvme_qex_1g.limits.toml", "signoff/nvme_qex.bumps.toml", "si
 design = "eco/design_1g.json"
 
 [vars]
-layout = "3_final"                     # 1_patch: the patched netlist before routing
+layout = "1_update"
 
 [files]
 synth = "build/eco2/1g/synth/nvme_qex.v"
@@ -18,25 +18,36 @@ name = "scan_shift"
 sdc = ["constraints/nvme_qex_1g_scan_shift.sdc"]
 
 # FROZEN RELEASE 2.1
-# The start is release 2.1's signed-off layout of this grade (run 28). The
-# change is metal only, on M5 and below.
+# The start is release 2.1's signed-off layout of this grade (run 28). Cells
+# are added around the changed logic; no start cell moves or changes kind,
+# and fill is taken out around the new cells and put back.
 [frozen]
 start = "build/grade_1g/pnr/8_eco.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["M6", "M7", "V5", "V6"]
-except = ["spare_07_flop", "spare_20_flop"]
-reason = "the two spare flops that hold READY and IRQ_ENABLE bit 3 are new sinks of the tree, each on the nearest leaf of the clock that its register group uses; no tree cell, place or wire of M6 and M7 changes"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  # placement: cells of the old cones that the updated netlist no longer uses
+  "_060477_",
+  "_066250_",
+  "_068054_",
+  "_069045_",
+  "hold8205",
+  "u_regs.pop_request$_SDFF_PP0_",
+  # clock tree: the new registers, each a new sink on a leaf of its clock gate
+  "u_regs.irq_enable[3]$_SDFFE_PP0P_",
+  "u_regs.ready$_SDFFE_PP0P_",
+  "u_checker.tail_held$_SDFF_PP0_",
+  "u_checker.lookup_tail$_SDFFE_PP0P_",
+  "u_checker.cur_tail$_SDFFE_PP0P_",
+]
+reason = "the removed cells belong to the old cones of changed registers and drive nothing after the update; the new registers are new sinks of the tree, each on the leaf of the nearest register of its own clock gate"
 
 # ECO TARGETS
-# No cell is added, removed, resized or moved. Setup at SS stays within 5 ps
-# of release 2.1's +139.0 ps.
+# No start cell moves or changes size. The estimate is the 242 cells that
+# the netlist update adds at this grade before the route; cells added may be
+# twice that. Setup at SS stays within 5 ps of release 2.1's.
 [[goal]]
 figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
+max = 484
 
 [[goal]]
 figure = "cells_resized"

@@ -495,89 +495,89 @@ utilization. A metal-only change that uses a spare flop stitches it into the
 nearest of the shortest chains (any chain, where all are equal), so that the
 chains stay within one flop, and runs the shift simulation again.
 
-Metal-only ECO (release 2.2)
+Functional ECO (release 2.2)
 ----------------------------
 
-Release 2.2 adds the READY interrupt (IRQ_STATUS and IRQ_ENABLE bit 3, the
-end of the shadow's clearing sweep) to release 2.1 as a change of metal
-only, at both grades. The RTL, constraints, flow and settings of release 2.1
-stay as they are, so that make rebuilds its databases, and the change
-starts from each grade's final routed database, whose DEF must equal run
-28's. The specification, model, vectors, RTL and bench change as patches in
-``eco/`` that make applies to a copy. No cell is added, removed, moved or
-resized, and no mask above M5 changes: M6, M7, V5 and V6 keep every wire
-and via.
+Release 2.2 makes three changes to release 2.1 at both grades: the READY
+interrupt (IRQ_STATUS and IRQ_ENABLE bit 3, the end of the shadow's clearing
+sweep), an ERRLOG_HI read that removes exactly the record it returned, and a
+read time-out that is ordered against the read's last LBA. The RTL,
+constraints, flow and settings of release 2.1 stay as they are, so that make
+rebuilds its databases, and the change starts from each grade's final
+routed database, whose DEF must equal run 28's. The specification, model,
+vectors, RTL and bench change as patches in ``eco/`` that make applies to a
+copy. The change needs five registers and about a hundred gates, more than
+the spare clusters hold, so cells are added: no start cell moves or changes
+kind, the pins, outline, placement and clock tree stay, and only the cells
+of the old cones that the new netlist no longer uses are removed.
 
-The logic. Two spare scan flops and 18 spare gates (20 at 1 GHz) make the
-change, in three groups of one cluster each, with two spare buffers as
-repeaters. Spare flops have only QN, so
-each flop holds the true value and the logic reads its inverted output.
+The logic. Each change is written in the RTL as a small addition.
 
-=======  ====================================  =================================
-group    function                              gates
-=======  ====================================  =================================
-ready    READY, a core flop: set on the        NOR2, AO21 and an inverter for
-         sweep's last cycle (CLEARING high,    the set, NAND2 and an inverter
-         its D low) or after a reset under     for the clear, an inverter for
-         which the sweep ended (the sweep's    the hold, AO22 into D
-         delayed reset high, CLEARING low);
-         START taken or the core reset
-         clears it
-enable   IRQ_ENABLE bit 3, a control flop,     NAND2 and an inverter for the
-         loaded from write data bit 3 with     load, AO22 as the multiplexer,
-         strobe 0 on a write to 0x040, reset   NOR2 for the reset; the
-         by the control reset; the interrupt   interrupt term as AO21, or NAND2
-         term READY and bit 3                  and AO21
-read     read data bit 3: bit 3 of 0x040 and   inverters for READY and bit 3,
-         0x044, into the read register's       NOR2 for the interrupt term,
-         input                                 AO22 and AO21, or two NAND2,
-                                               AO21 and AO22
-=======  ====================================  =================================
+==============  ==========================================  =================
+change          logic                                       new registers
+==============  ==========================================  =================
+READY           set on the sweep's last cycle or after a    ``ready``,
+                reset under which the sweep ended, cleared  ``irq_enable[3]``
+                by START taken or the core reset; bit 3 of
+                IRQ_ENABLE; both in the read data and the
+                interrupt term
+ERRLOG_HI pop   the core flop that pops the log is loaded   none (the control
+                on the control edge that takes the read     flop that held the
+                data, from the read's decode, the log's     request is gone)
+                level and CLEAR_ERRORS on that edge, so
+                the pop acts on the next core edge and
+                only on the record returned
+time-out order  the checker flags the LBA that waits for    ``lookup_tail``,
+                its look-up and the current LBA when their  ``cur_tail``,
+                last beat has been taken; a registered      ``tail_held``
+                hold, computed for the ID that the scan
+                visits next from the two flags and the
+                beat stage, stops the visit while such an
+                LBA of that ID has not been counted
+==============  ==========================================  =================
 
-Taps. Each input of the new logic is a net of the start layout that already
-carries the function it needs, found by exhaustive simulation of the
-netlist over the function's registers (``eco/taps.txt``): the resets,
-START taken, CLEARING, the sweep's delayed reset, the write and read
-decodes of 0x040 and 0x044, write strobe 0 and write data bit 3. The
-interrupt's term enters the gate that drives the ``irq`` register ahead of
-its reset, on the input that carries the next value of ``irq`` with the
-control reset low, found by random simulation. A new term must enter a net
-that feeds nothing else and has no wire on M6 or M7, since such a net loses
-a pin and is routed again. Where the register's D net has upper wiring,
-the term moves up through an inverter or buffer, or to the driving gate's
-input, and its polarity there picks the gates. At 875 MHz the interrupt
-term enters the driving gate's input (inverted) and the read term the D
-net; at 1 GHz the interrupt term enters the D net and the read term the net
-before an inverter (inverted), so both forms stand in the settings.
+The hold is registered so that the scan's expire path, which fans out to
+the 256 ``rd_wait`` bits, starts at a flop. With the comparison on that
+path, setup at 875 MHz fell to +31.2 ps. The price is one edge: an LBA whose
+last beat is taken on the edge that begins the expiring visit is not held,
+and the specification counts it as unexpected.
 
-Clusters and reach. Each group takes the free cluster with the least wire
-to its taps and the registers that it drives, with a branch on a net whose
-driver is a flop or of the smallest drive counted four times. A tap more
-than 40 um from its cluster, or a new net that another group reads from
-more than 40 um away, goes through the spare buffer nearest to it, so that
-the long branch loads the buffer. At SS a flop's QN or an AO221x1 that
-gained 80 um of branch in the first 1 GHz layout reached 0.62 ns of slew
-against the 0.32 ns limit; under 35 um they stay within it.
+The netlist. The patched RTL is synthesized with release 2.1's script and
+settings for each grade. Before the layout takes it, a script gives it the
+start layout's structure (``scripts/eco_scan_netlist.py``): every register
+that both hold becomes the layout's scan flop with the layout's scan input,
+the inferred clock gates open on ``scan_en``, the scan outputs come from the
+chain tails, and the spares are copied. Synthesis numbers inferred clock
+gates anew, and the layout pairs gates by name, so each gate takes the name
+of the layout's gate that clocks most of the same registers and macros.
+Without that, 3,445 registers changed gate. Each new register joins a chain
+that is one flop short, behind the register of its own fan-in on such a
+chain, or behind the chain register nearest to its fan-in, and the control
+flop that the pop no longer needs leaves its chain. The chains stay at 840
+and 841 flops.
 
-Routing. The changed nets are routed in a scratch session from the patched
-DEF in which every other net's wires are fixed special shapes, so that the
-router moves nothing else, on M2 to M5. Nets without upper wiring that
-pass within 1 um of a used spare stay free to move, since a spare's pins
-sit among fixed wires. A tapped net keeps all of its wiring and gets a
-branch from its nearest segment on M2 to M5, which stands in the scratch
-session as the branch's pin. The changed nets' wiring is then spliced into
-the patched DEF, and the result is read again and checked: no open, no rule
-violation beyond the SRAM abutments that every release has, and no antenna
+The layout. One stage works on the release database. The layout tool
+updates the netlist with every start cell locked: cells that compute the
+same function stay, with their wires, and the rest of the new netlist comes
+in. Where new logic reads a net that release 2.1's cells also read, a
+buffer takes the new loads, so that the release's paths gain one small
+input instead of new gates and their wires. Without that, ``x_cid[1]``
+gained three loads and the checker's outcome path lost 56 ps. The new logic
+is then sized for setup with every start cell and net untouchable, aiming
+20 ps above the configuration's goal on placement estimates. The new cells
+are legalized, each new register hangs on the leaf of the nearest register
+of its own clock gate, and the changed nets are routed with the rest left
+in place. The stage stops on a router violation, an open or an antenna
 violation.
 
-Scan. Each spare flop joins the nearest of the shortest chains between two
-flops, where it adds the least wire, so the chains stay within one flop,
-and hangs on the nearest leaf of its clock's tree: the core tree for READY,
-the control clock's for bit 3. Both are new sinks of the tree, which the
-configurations' frozen tables except by name.
+Checks before sign-off. make checks that the removed cells and the new
+sinks are exactly those that the configuration's frozen table excepts, and
+sign-off's equiv check proves the layout against the patched RTL before
+the GDS is written.
 
-Timing. The new paths are single-cycle: the READY set and clear in the core
-domain, and the reads of READY and bit 3 into the control domain. They lie
-far from the worst paths at both grades, so setup at SS should stay within
-5 ps of release 2.1's. Hold repair, if any were needed, could use spare
-buffers only.
+Targets. The configurations keep release 2.1's limits and hold the ports,
+pins, pin order, outline, placement and clock tree. No start cell may move
+or change size. Cells added may be twice what the stage adds at each grade
+(229 and 242, of which 120 and 125 are isolation buffers), within 1% of the
+block. Setup at SS must stay within 5 ps of release 2.1's, and hold at FF
+above 5 ps in both modes.

@@ -128,6 +128,15 @@ $(ECO2_PNR)/%.gds: $(ECO2_PNR)/%.odb $(ECO2_PNR)/%.proved flow/merge_gds.py $(KL
 
 eco2: $(ECO2_FINAL_DB:.odb=.gds)
 
+# PICTURE
+# The added cells and their nets on the final layout, drawn by OpenROAD's
+# viewer.
+.PHONY: eco2-image
+eco2-image: $(ECO2_FINAL_DB)
+	IMAGE_DEF=$(ECO2_FINAL_DB:.odb=.def) IMAGE_LOG=$(ECO2_PNR)/1_update.log IMAGE_FILE=$(ECO2_WORK)/$(ECO2_NAME).png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui -exit eco/update_image.tcl > $(ECO2_WORK)/image.log 2>&1 \
+	  || { tail -20 $(ECO2_WORK)/image.log; exit 1; }
+
 # MASKS
 # The masks that change, by a layer-by-layer comparison of the GDS of
 # release 2.1 with the ECO's.

@@ -390,6 +390,17 @@ reached sign-off.
      - 9,653, 9,708
      - 55,073, 55,509
      - ``31-eco-2.2-signoff.rst``
+   * - 33 functional ECO of 2.1
+     - 1a58ac8, 139de1a
+     - ECO layouts of both grades; equiv and slack PASS
+     - +176.7, +139.0
+     - 0
+     - +7.1, +7.0
+     - 0
+     - 0 (router)
+     - 9,644, 9,700
+     - 54,946, 55,394 (229, 242 added)
+     - ``33-eco-2.2-functional.rst``
 
 Closed and open
 ---------------

@@ -103,12 +103,16 @@ $(ECO2_PNR)/1_update.odb: $(ECO2_PNR)/1_update.sha256
 
 # The removed cells and the new clock sinks must be the ones that the
 # configuration's frozen table excepts by name.
+# $(call eco2_excepted,UPDATE LOG,CONFIGURATION,OUTPUT)
+define eco2_excepted
+{ grep -h "^ECO removed " $(1) | cut -d' ' -f3; grep -h "^ECO sink " $(1) | cut -d' ' -f3; } | sed 's/\\//g' | sort > $(3).new && \
+$(PYTHON) -c 'import tomllib, sys; print("\n".join(sorted(tomllib.load(open(sys.argv[1], "rb"))["frozen"]["except"])))' $(2) > $(3).toml && \
+if cmp -s $(3).new $(3).toml; then mv $(3).new $(3); rm $(3).toml; echo "ECO removed cells and new sinks as $(2) excepts them: $$(cat $(3) | xargs)"; \
+else echo "ECO removed cells and new sinks differ from $(2)'s except list:"; diff $(3).new $(3).toml; exit 1; fi
+endef
+
 $(ECO2_PNR)/1_update.excepted: $(ECO2_PNR)/1_update.odb $(ECO2_TOML)
-	@{ grep -h "^ECO removed " $(ECO2_PNR)/1_update.log | cut -d' ' -f3; \
-	  grep -h "^ECO sink " $(ECO2_PNR)/1_update.log | cut -d' ' -f3; } | sed 's/\\//g' | sort > $@.new
-	@$(PYTHON) -c 'import tomllib, sys; print("\n".join(sorted(tomllib.load(open(sys.argv[1], "rb"))["frozen"]["except"])))' $(ECO2_TOML) > $@.toml
-	@if cmp -s $@.new $@.toml; then mv $@.new $@; rm $@.toml; echo "ECO removed cells and new sinks as $(ECO2_TOML) excepts them: $$(cat $@ | xargs)"; \
-	else echo "ECO removed cells and new sinks differ from $(ECO2_TOML)'s except list:"; diff $@.new $@.toml; exit 1; fi
+	@$(call eco2_excepted,$(ECO2_PNR)/1_update.log,$(ECO2_TOML),$@)
 
 # The updated layout is proved equal to the resynthesized patched RTL by
 # sign-off's equiv check before anything else reads it.
@@ -127,6 +131,17 @@ $(ECO2_PNR)/%.gds: $(ECO2_PNR)/%.odb $(ECO2_PNR)/%.proved flow/merge_gds.py $(KL
 	@grep -h "^GDS " $(ECO2_PNR)/$*_gds.log
 
 eco2: $(ECO2_FINAL_DB:.odb=.gds)
+
+# OWN CHECKS ON BAD INPUTS
+# The chain balance of the scan netlist, with eight registers of one chain
+# taken out, and the frozen table's exceptions, with one new sink left out.
+.PHONY: eco2-checks-fail-demo
+eco2-checks-fail-demo: $(ECO2_SYNTH_NETLIST) $(ECO2_PNR)/start.v $(ECO2_PNR)/1_update.excepted
+	$(call expect_failure,eco-chains,sed -f $(BAD_INPUTS)/eco_chain_short.sed $(ECO2_SYNTH_NETLIST) > $(DEMO_DIR)/eco_chain_short.v && \
+	  $(PYTHON) scripts/eco_scan_netlist.py --new $(DEMO_DIR)/eco_chain_short.v --layout $(ECO2_PNR)/start.v --def $(ECO2_START_DEF) \
+	  --out $(DEMO_DIR)/eco_target.v --tcl-out $(DEMO_DIR)/eco_new_registers.tcl --report $(DEMO_DIR)/eco_scan.txt,the chains differ by more than one flop)
+	$(call expect_failure,eco-excepted,grep -v 'tail_held' $(ECO2_TOML) > $(DEMO_DIR)/eco_missing_sink.toml && \
+	  ( $(call eco2_excepted,$(ECO2_PNR)/1_update.log,$(DEMO_DIR)/eco_missing_sink.toml,$(DEMO_DIR)/eco_excepted) ),differ from)
 
 # PICTURE
 # The added cells and their nets on the final layout, drawn by OpenROAD's

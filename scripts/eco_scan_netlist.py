@@ -162,32 +162,39 @@ def main():
             edits[name] = (old[name][0], dict(connections, SE=args.scan_en))
             shared += 1
     for name in list(edits):
-        edits[name][1]['SI'] = mapped(predecessor[name]) if predecessor[name][1] in new or predecessor[name][0] == 'net' else None
+        source = predecessor[name]
+        edits[name][1]['SI'] = mapped(source) if source[0] == 'net' or source[1] in new else None
     report.append(f'registers kept in their chains: {shared}')
 
     # REMOVED REGISTERS
-    # A register that the new netlist lacks leaves its chain, and its
-    # successor takes its predecessor's output.
-    gone = sorted(name for name in predecessor if name not in new)
+    # A register that the new netlist lacks leaves its chain, and the next
+    # register that stays takes the output of the last one before it.
+    gone = set(name for name in predecessor if name not in new)
+    for port, members in chains.items():
+        kept = [member for member in members if member not in gone]
+        if len(kept) == len(members):
+            continue
+        for index, member in enumerate(kept):
+            before = kept[index - 1] if index else None
+            source = predecessor[member]
+            if (source[1] if source[0] == 'cell' else None) == before:
+                continue
+            source = ('cell', before, 'QN', False) if before else ('net', port, None, False)
+            predecessor[member] = source
+            edits[member][1]['SI'] = mapped(source)
+        successor.update({first: second for first, second in zip(kept, kept[1:])})
+        for name in members:
+            if name in gone:
+                report.append(f'removed register {name} leaves the chain from {port}')
+        for tail_port, tail_source in tails.items():
+            if tail_source[0] == 'cell' and tail_source[1] in gone and chain_of[tail_source[1]] == port:
+                tails[tail_port] = ('cell', kept[-1], 'QN', False)
+        if members[-1] in gone:
+            successor.pop(kept[-1], None)
+        chains[port] = kept
+        lengths[port] = len(kept)
     for name in gone:
-        port = chain_of[name]
-        source = predecessor[name]
-        follower = successor.get(name)
-        source_net = mapped(source)
-        if follower is not None:
-            edits[follower][1]['SI'] = source_net
-            predecessor[follower] = source
-            if source[0] == 'cell':
-                successor[source[1]] = follower
-        else:
-            for tail_port, tail_source in tails.items():
-                if tail_source[0] == 'cell' and tail_source[1] == name:
-                    tails[tail_port] = source
-            if source[0] == 'cell':
-                successor.pop(source[1], None)
-        chains[port].remove(name)
-        lengths[port] -= 1
-        report.append(f'removed register {name} leaves the chain from {port}')
+        successor.pop(name, None)
 
     # NEW REGISTERS
     # Each joins a chain one flop short, behind the nearest register of its

@@ -28,6 +28,6 @@ proc eco_take_netlist {netlist} {
 # worst ones belong to the start layout and cannot change.
 proc eco_repair_new_logic {margin} {
   set_opt_config -close_reachable 1
-  repair_timing -setup -setup_margin $margin -sequence {size buffer} -skip_last_gasp
+  repair_timing -setup -setup_margin $margin -sequence {size buffer unbuffer} -skip_last_gasp
   set_opt_config -close_reachable 0
 }

@@ -164,7 +164,7 @@ diff -u -r a/rtl/qex_cmdgen.sv b/rtl/qex_cmdgen.sv
    logic [31:0] drawn_count;
 diff -u -r a/rtl/qex_cqmatch.sv b/rtl/qex_cqmatch.sv
 --- a/rtl/qex_cqmatch.sv	2026-12-27 06:55:39.958016542 +0000
-+++ b/rtl/qex_cqmatch.sv	2026-12-27 07:22:05.229533925 +0000
++++ b/rtl/qex_cqmatch.sv	2026-12-27 07:56:07.497196013 +0000
 @@ -48,6 +48,9 @@
    // READ DATA PROGRESS FROM THE CHECKER
    input  logic         lba_valid,
@@ -175,27 +175,27 @@ diff -u -r a/rtl/qex_cqmatch.sv b/rtl/qex_cqmatch.sv
  
    // ID STATE
    output logic [255:0] wr_live,
-@@ -271,7 +274,9 @@
+@@ -271,7 +274,10 @@
  
    // TIME-OUT SCAN
    // Visits wait while a CQ record is leaving, so that MISSING_READ never
 -  // meets another record in the same cycle.
-+  // meets another record in the same cycle. They also wait while the checker
-+  // holds an LBA of the visited ID whose last beat came on an earlier edge,
-+  // so that a read whose data have all arrived is never timed out.
++  // meets another record in the same cycle. A visit that would expire a read
++  // while the checker holds an LBA of that ID whose last beat came before the
++  // visit's edge leaves the read for one more pass instead, so that a read
++  // whose data have all arrived is never timed out, and the scan never stops.
    logic [15:0]      scan_wait;
    logic [CID_W-1:0] scan_id;
    logic             scan_due;
-@@ -284,11 +289,13 @@
- 
-   assign s3_record   = s3_unknown | s3_status_err;
+@@ -286,9 +292,11 @@
    assign scan_due    = scan_wait == 16'd0;
--  assign scan_visit  = scan_due & ~s3_record;
-+  assign scan_visit  = scan_due & ~s3_record & ~tail_held;
+   assign scan_visit  = scan_due & ~s3_record;
    assign scan_hit    = scan_visit & rd_cq[scan_id] & rd_wait[scan_id];
-   assign scan_expire = scan_hit & (age[scan_id] == 2'd2);
+-  assign scan_expire = scan_hit & (age[scan_id] == 2'd2);
++  assign scan_expire = scan_hit & (age[scan_id] == 2'd2) & ~tail_held;
    assign missing     = scan_expire & good[scan_id];
-   assign scan_age    = age[scan_id] + 2'd1;
+-  assign scan_age    = age[scan_id] + 2'd1;
++  assign scan_age    = (age[scan_id] == 2'd2) ? 2'd2 : age[scan_id] + 2'd1;
 +  assign scan_cid    = scan_id;
 +  assign scan_step   = scan_visit;
  
@@ -203,7 +203,7 @@ diff -u -r a/rtl/qex_cqmatch.sv b/rtl/qex_cqmatch.sv
      if (core_reset) begin
 diff -u -r a/rtl/qex_regs.sv b/rtl/qex_regs.sv
 --- a/rtl/qex_regs.sv	2026-12-27 06:55:39.959207517 +0000
-+++ b/rtl/qex_regs.sv	2026-12-27 06:55:47.486337850 +0000
++++ b/rtl/qex_regs.sv	2026-12-27 07:54:42.283723257 +0000
 @@ -54,6 +54,8 @@
    input  logic        st_idle,
    input  logic        st_limit_done,
@@ -261,7 +261,7 @@ diff -u -r a/rtl/qex_regs.sv b/rtl/qex_regs.sv
      end
    end
  
-@@ -318,7 +317,14 @@
+@@ -318,7 +317,16 @@
      cmd_stop         <= stop_request && ctl_phase;
      counters_clear   <= clear_counters_request && ctl_phase;
      cmd_clear_errors <= clear_errors_request && ctl_phase;
@@ -270,14 +270,16 @@ diff -u -r a/rtl/qex_regs.sv b/rtl/qex_regs.sv
 +
 +  // ERROR LOG POP
 +  // An ERRLOG_HI read pops on the core edge after the control edge that
-+  // takes its data, and only if that data was a record. A record that
-+  // arrives in an empty log meanwhile, or after a clear on that edge, stays.
++  // takes its data, and only if that data was a record and no control reset
++  // cuts the read on that edge. A record that arrives in an empty log
++  // meanwhile stays. CLEAR_ERRORS acts between control edges, and wins over
++  // a pop on the same edge.
 +  always_ff @(posedge clk) begin
-+    errlog_pop <= read_go && (read_address == ADDR_ERRLOG_HI) && ctl_phase && (errlog_level != 5'd0) && !cmd_clear_errors;
++    errlog_pop <= read_go && (read_address == ADDR_ERRLOG_HI) && ctl_phase && (errlog_level != 5'd0) && !ctl_reset;
    end
  
    // EVENT COUNTERS
-@@ -357,10 +363,23 @@
+@@ -357,10 +365,23 @@
      end
    end
  
@@ -303,7 +305,7 @@ diff -u -r a/rtl/qex_regs.sv b/rtl/qex_regs.sv
  
    always_comb begin
      case (read_address)
-@@ -380,8 +399,8 @@
+@@ -380,8 +401,8 @@
        ADDR_LBA_BASE_HI:     read_word = cfg_lba_base[63:32];
        ADDR_DATA_BASE_LO:    read_word = cfg_data_base[31:0];
        ADDR_DATA_BASE_HI:    read_word = cfg_data_base[63:32];

@@ -1,21 +1,33 @@
 --- a/doc/interface.rst	2026-12-27 07:45:25.620477122 +0000
-+++ b/doc/interface.rst	2026-12-27 07:45:25.622737542 +0000
-@@ -222,6 +222,14 @@
++++ b/doc/interface.rst	2026-12-27 07:56:16.032680947 +0000
+@@ -135,7 +135,9 @@
+   marks its LBAs unwritten (content unknown), then releases and frees.
+ * A read with a nonzero status is logged as ``STATUS``. A read's ID is freed
+   once its CQ entry has been taken and all of its LBAs have arrived on
+-  ``rd_``, or on the read data time-out, whichever comes first.
++  ``rd_`` and been judged, or on the read data time-out, whichever comes
++  first. An LBA is judged once its beats have left the beat buffer and its
++  look-up is done.
+ 
+ A repeated or stale CQ entry is caught only while its ID is free. Once the
+ ID has been issued again, the entry matches the new command and completes
+@@ -222,6 +224,15 @@
  unexpected until the ID is issued again. TIMEOUT must therefore be set longer
  than the worst skew between a read's data and its CQ entry at the ports.
  
-+An LBA has arrived once its last beat has been taken. A visit of the scan
-+waits while the block holds an LBA of the visited ID whose last beat was
-+taken before the edge that begins the visit and whose outcome is not yet
-+counted. An LBA whose last beat is taken before the edge that begins the
-+read's expiring visit therefore counts for the read, and a read whose LBAs
-+have all arrived by then is not timed out. An LBA whose last beat is taken
-+on that edge or later is unexpected.
++An LBA has arrived once its last beat has been taken. A visit that would
++time a read out while the block holds an LBA of that ID whose last beat was
++taken before the edge that begins the visit's cycle, and which is not yet
++judged, leaves the read for one more pass. An LBA whose last beat is taken
++before the edge that begins the cycle of the visit that times the read out
++therefore counts for the read, and a read whose LBAs have all arrived by
++then is not timed out. An LBA whose last beat is taken on that edge or later
++is unexpected. Each such pass adds one pass to the read's time-out.
 +
  An LBA whose signature version has come round a full lap of the version
  space (2^14 writes and deallocates elsewhere since it was last written)
  counts as raced only when its stored version falls among those issued since
-@@ -332,11 +340,12 @@
+@@ -332,11 +343,12 @@
  0x038    DATA_BASE_LO       RW    0            PRP1 base
  0x03C    DATA_BASE_HI       RW    0
  0x040    IRQ_ENABLE         RW    0            bit 0 ERROR, bit 1 DONE,
@@ -30,7 +42,7 @@
  0x048    ERRLOG_LEVEL       RO    -            [4:0] records held, [31:16]
                                                 records dropped (saturating)
  0x04C    ERRLOG_LO          RO    -            oldest record, bits 31:0 (0 when
-@@ -369,8 +378,8 @@
+@@ -369,8 +381,8 @@
  0x0C0    LBAS_UNEXPECTED    RO    0            read LBAs not expected
  =======  =================  ====  ===========  ===================================
  
@@ -41,7 +53,7 @@
  
  START sets RUNNING and STARTED, loads the generator's state from SEED and
  clears its command count. It is ignored while RUNNING or CLEARING is set.
-@@ -388,6 +397,20 @@
+@@ -388,6 +400,20 @@
  made, and RUNNING then clears. Every drawn command is presented.
  IDLE is set when no command is drawn and waiting, outstanding or held.
  
@@ -62,7 +74,7 @@
  A write to a configuration register takes effect from the next command
  drawn, with these exceptions. MAX_OUTSTANDING acts on every command that
  issues after the write, held ones included. NSID, LBA_BASE and DATA_BASE are
-@@ -406,7 +429,11 @@
+@@ -406,7 +432,16 @@
  ---------
  
  The log holds 16 records of 64 bits, oldest first. Records that arrive when
@@ -70,12 +82,17 @@
 +it is full are dropped and counted. Reading ERRLOG_HI removes the record
 +that the read returns, on the first core edge after the control edge that
 +takes the read data (the edge on which ``s_axil_rvalid`` rises). A read that
-+returns no record removes nothing, and a record that arrives on that control
-+edge or later stays. Up to three records can arrive in one
++returns no record, or that a control reset taken on that control edge cuts,
++removes nothing. A record that arrives on that control edge or later is not
++removed by the read: in a full log, one that arrives on the control edge is
++dropped, and one that arrives on the next edge takes the freed slot.
++CLEAR_ERRORS acts on a core edge between two control edges; on the pop's
++edge it empties the log, the returned record with it, and keeps the records
++that arrive on that edge. Up to three records can arrive in one
  cycle, and they are stored in the order ``cq_``, ``fr_``, ``rd_``.
  MISSING_READ comes from the time-out scan and is stored as a ``cq_`` record.
  A CQ entry's own record never arrives in the same cycle as a BAD_FETCH
-@@ -450,7 +477,10 @@
+@@ -450,7 +485,10 @@
                    ``rd_`` is dropped, and the next beat taken after the reset
                    is the first beat of an LBA. The control registers keep
                    their values and the AXI4-Lite port keeps working.
@@ -87,7 +104,7 @@
  ``ctl_rst_n``     Control registers take their reset values, and an AXI4-Lite
  alone             transaction in progress is lost. The core keeps running and
                    takes each reset value as it takes a written one
-@@ -459,7 +489,8 @@
+@@ -459,7 +497,8 @@
                    returns to 0 on the third ``ctl_clk`` edge after the pin
                    falls, so every LBA whose first beat is taken on ``rd_``
                    from the sixth core edge after the pin falls is judged
@@ -97,7 +114,7 @@
  both              Both of the above. ``ctl_clk`` keeps running during the
                    reset, and its phase restarts when the joint reset ends,
                    on the fourth core edge after the first of the two pins
-@@ -503,7 +534,11 @@
+@@ -503,7 +542,11 @@
  ==========================  ======  ===========================================
  
  A shorter ``core_rst_n`` pulse of at least 4 cycles still resets the core
@@ -110,19 +127,22 @@
  
  Where requests meet
  -------------------
-@@ -545,10 +580,23 @@
+@@ -545,10 +588,26 @@
                                              first. ``cq_ready`` stays high.
  CLEAR_COUNTERS and a counted event          the event is lost
  CLEAR_ERRORS and a new record               the record is kept
 -ERRLOG_HI read (pop) and a new record       the pop frees room for it
 +ERRLOG_HI read (pop) and a new record       the pop frees room for it; a
 +                                            record that arrives on the read's
-+                                            data edge or later stays
++                                            data edge or later is not removed
++ERRLOG_HI pop and CLEAR_ERRORS on one edge  the clear wins; records of that
++                                            edge are kept
 +read time-out and the read's last LBA       the LBA counts if its last beat
 +                                            was taken before the edge that
-+                                            begins the expiring visit, and
-+                                            the read is then not timed out;
-+                                            otherwise the LBA is unexpected
++                                            begins the cycle of the time-out,
++                                            and the read is then not timed
++                                            out; otherwise the LBA is
++                                            unexpected
  STOP and a command being presented          that command completes its
                                              transfer
  register write and the draw that reads it   the draw uses the old value

@@ -60,9 +60,9 @@ proc added_cells {block masters} {
 
 # LOAD ISOLATION
 # Where new logic reads a net that release 2.1's cells also read, a buffer
-# takes the new loads, so that the release's paths see one small input
-# more instead of the new gates and their wires. Clock, scan and test
-# enable pins are left alone.
+# beside the net's driver takes the new loads, so that the release's paths
+# see one small input more instead of the new gates and their wires. Clock,
+# scan and test enable pins are left alone.
 set isolated 0
 set new_loads [dict create]
 set added [added_cells $block $masters]
@@ -95,8 +95,17 @@ foreach inst $added {
     }
   }
 }
+set dbu [$block getDbUnitsPerMicron]
 dict for {net_name pins} $new_loads {
+  set net [$block findNet $net_name]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [[$driver getInst] getLocation] x y
+  } else {
+    lassign [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getLocation] x y
+  }
   insert_buffer -buffer_cell $eco_isolation_buffer -load_pins [get_pins $pins] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name eco_isolate -net_name eco_isolate_net
   incr isolated
 }
@@ -161,9 +170,10 @@ foreach entry $eco_new_registers {
 }
 
 # NEW LOGIC TIMING
-# Only the new cells may be sized or buffered: every start cell and net is
-# left as it is, the clock tree included. Placement estimates stand in for
-# the wires, so the margin holds some slack over the configuration's goal.
+# Only the new cells may be sized or buffered, for setup and then for hold
+# at the flow's margin: every start cell and net is left as it is, the clock
+# tree included. Placement estimates stand in for the wires, so the setup
+# margin holds some slack over the configuration's goal.
 estimate_parasitics -placement
 read_layout_constraints $sdc_file
 set new_names [lmap inst [added_cells $block $masters] {$inst getName}]
@@ -190,6 +200,7 @@ unset_dont_touch [get_cells $new_names]
 unset_dont_touch [get_nets [dict keys $new_nets]]
 report_corner_slack update
 eco_repair_new_logic $eco_new_setup_margin
+repair_hold $eco_hold_margin
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
 report_corner_slack repaired

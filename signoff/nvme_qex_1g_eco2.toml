@@ -26,11 +26,16 @@ start = "build/grade_1g/pnr/8_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   # placement: cells of the old cones that the updated netlist no longer uses
-  "_060477_",
+  "_053048_",
+  "_064461_",
   "_066250_",
   "_068054_",
   "_069045_",
-  "hold8205",
+  "rebuffer2851",
+  "rebuffer2852",
+  "rebuffer2854",
+  "rebuffer4814",
+  "remap5520",
   "u_regs.pop_request$_SDFF_PP0_",
   # clock tree: the new registers, each a new sink on a leaf of its clock gate
   "u_regs.irq_enable[3]$_SDFFE_PP0P_",

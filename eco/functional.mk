@@ -114,12 +114,13 @@ endef
 $(ECO2_PNR)/1_update.excepted: $(ECO2_PNR)/1_update.odb $(ECO2_TOML)
 	@$(call eco2_excepted,$(ECO2_PNR)/1_update.log,$(ECO2_TOML),$@)
 
-# The updated layout is proved equal to the resynthesized patched RTL by
-# sign-off's equiv check before anything else reads it.
+# The updated layout is proved equal to the resynthesized patched RTL, and
+# held to the frozen table, by sign-off's equiv and frozen checks before
+# anything else reads it.
 $(ECO2_PNR)/1_update.proved: $(ECO2_PNR)/1_update.excepted $(ECO2_SYNTH_NETLIST) $(ECO2_SRC)/applied
-	$(SIGNOFF) run -j $(THREADS) $(ECO2_TOML) -D layout=1_update --only equiv --out $(BUILD)/signoff/$(ECO2_NAME)-update \
+	$(SIGNOFF) run -j $(THREADS) $(ECO2_TOML) -D layout=1_update --only equiv,frozen --out $(BUILD)/signoff/$(ECO2_NAME)-update \
 	  > $(ECO2_PNR)/1_update_equivalence.log 2>&1 || { cat $(ECO2_PNR)/1_update_equivalence.log; exit 1; }
-	@grep -h "equiv" $(ECO2_PNR)/1_update_equivalence.log
+	@grep -h "equiv\|frozen" $(ECO2_PNR)/1_update_equivalence.log
 	@touch $@
 
 $(ECO2_PNR)/%.gds: $(ECO2_PNR)/%.odb $(ECO2_PNR)/%.proved flow/merge_gds.py $(KLAYOUT_TECH)

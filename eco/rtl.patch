@@ -1,7 +1,34 @@
 diff -u -r a/rtl/nvme_qex.sv b/rtl/nvme_qex.sv
 --- a/rtl/nvme_qex.sv	2026-12-27 06:55:39.957525961 +0000
-+++ b/rtl/nvme_qex.sv	2026-12-27 07:22:05.229834593 +0000
-@@ -159,9 +159,14 @@
++++ b/rtl/nvme_qex.sv	2026-12-27 08:23:07.121214710 +0000
+@@ -69,16 +69,18 @@
+   logic ctl_clk;
+   logic core_reset;
+   logic ctl_reset;
++  logic ctl_reset_next;
+ 
+   qex_clkrst u_clkrst (
+-    .clk        (clk),
+-    .core_rst_n (core_rst_n),
+-    .ctl_rst_n  (ctl_rst_n),
+-    .scan_en    (scan_en),
+-    .ctl_clk    (ctl_clk),
+-    .core_reset (core_reset),
+-    .ctl_reset  (ctl_reset),
+-    .ctl_phase  (ctl_phase)
++    .clk            (clk),
++    .core_rst_n     (core_rst_n),
++    .ctl_rst_n      (ctl_rst_n),
++    .scan_en        (scan_en),
++    .ctl_clk        (ctl_clk),
++    .core_reset     (core_reset),
++    .ctl_reset      (ctl_reset),
++    .ctl_reset_next (ctl_reset_next),
++    .ctl_phase      (ctl_phase)
+   );
+ 
+   // Scan chains are stitched in the layout; the outputs stay low until then.
+@@ -159,9 +161,14 @@
    logic [255:0] rd_live;
    logic         lba_valid;
    logic [7:0]   lba_cid;
@@ -16,7 +43,15 @@ diff -u -r a/rtl/nvme_qex.sv b/rtl/nvme_qex.sv
    logic         up_valid;
    logic [12:0]  up_offset;
    logic [3:0]   up_len_m1;
-@@ -259,6 +264,8 @@
+@@ -217,6 +224,7 @@
+     .core_reset          (core_reset),
+     .ctl_clk             (ctl_clk),
+     .ctl_reset           (ctl_reset),
++    .ctl_reset_next      (ctl_reset_next),
+     .ctl_phase           (ctl_phase),
+     .s_axil_awvalid      (s_axil_awvalid),
+     .s_axil_awready      (s_axil_awready),
+@@ -259,6 +267,8 @@
      .st_idle             (idle),
      .st_limit_done       (limit_done),
      .st_clearing         (clearing),
@@ -25,7 +60,7 @@ diff -u -r a/rtl/nvme_qex.sv b/rtl/nvme_qex.sv
      .st_outstanding      (outstanding),
      .st_entries          (entries_used),
      .st_held             (held_count),
-@@ -333,6 +340,7 @@
+@@ -333,6 +343,7 @@
      .free_quarter        (free_quarter),
      .version_counter     (version_counter),
      .started             (started),
@@ -33,7 +68,7 @@ diff -u -r a/rtl/nvme_qex.sv b/rtl/nvme_qex.sv
      .running             (running),
      .limit_done          (limit_done),
      .idle                (idle),
-@@ -407,6 +415,7 @@
+@@ -407,6 +418,7 @@
      .scan_en     (scan_en),
      .core_reset  (core_reset),
      .clearing    (clearing),
@@ -41,7 +76,7 @@ diff -u -r a/rtl/nvme_qex.sv b/rtl/nvme_qex.sv
      .up_valid    (up_valid),
      .up_offset   (up_offset),
      .up_len_m1   (up_len_m1),
-@@ -458,6 +467,9 @@
+@@ -458,6 +470,9 @@
      .free_quarter     (free_quarter),
      .lba_valid        (lba_valid),
      .lba_cid          (lba_cid),
@@ -51,7 +86,7 @@ diff -u -r a/rtl/nvme_qex.sv b/rtl/nvme_qex.sv
      .wr_live          (wr_live),
      .rd_live          (rd_live),
      .err_valid        (cq_err_valid),
-@@ -523,6 +535,9 @@
+@@ -523,6 +538,9 @@
      .rd_live         (rd_live),
      .lba_valid       (lba_valid),
      .lba_cid         (lba_cid),
@@ -143,6 +178,26 @@ diff -u -r a/rtl/qex_checker.sv b/rtl/qex_checker.sv
    // ERROR RECORD
    logic [3:0]          err_code;
    logic [OFFSET_W-1:0] err_offset;
+diff -u -r a/rtl/qex_clkrst.sv b/rtl/qex_clkrst.sv
+--- a/rtl/qex_clkrst.sv	2026-12-27 06:55:39.957716805 +0000
++++ b/rtl/qex_clkrst.sv	2026-12-27 08:23:03.870861922 +0000
+@@ -7,6 +7,7 @@
+   output logic ctl_clk,
+   output logic core_reset,   // core_clk domain, active high
+   output logic ctl_reset,    // ctl_clk domain, active high
++  output logic ctl_reset_next,
+   output logic ctl_phase     // core_clk domain
+ );
+ 
+@@ -48,6 +49,8 @@
+     ctl_reset       <= ctl_reset_stage | restart_hold_active;
+   end
+ 
++  assign ctl_reset_next = ctl_reset_stage | restart_hold_active;
++
+   // CONTROL RESET SEEN BY THE DIVIDER
+   logic divider_sync_n;
+   logic divider_reset_stage;
 diff -u -r a/rtl/qex_cmdgen.sv b/rtl/qex_cmdgen.sv
 --- a/rtl/qex_cmdgen.sv	2026-12-27 06:55:39.957799228 +0000
 +++ b/rtl/qex_cmdgen.sv	2026-12-27 06:55:39.965704543 +0000
@@ -164,7 +219,7 @@ diff -u -r a/rtl/qex_cmdgen.sv b/rtl/qex_cmdgen.sv
    logic [31:0] drawn_count;
 diff -u -r a/rtl/qex_cqmatch.sv b/rtl/qex_cqmatch.sv
 --- a/rtl/qex_cqmatch.sv	2026-12-27 06:55:39.958016542 +0000
-+++ b/rtl/qex_cqmatch.sv	2026-12-27 07:56:07.497196013 +0000
++++ b/rtl/qex_cqmatch.sv	2026-12-27 08:35:26.276300851 +0000
 @@ -48,6 +48,9 @@
    // READ DATA PROGRESS FROM THE CHECKER
    input  logic         lba_valid,
@@ -175,36 +230,64 @@ diff -u -r a/rtl/qex_cqmatch.sv b/rtl/qex_cqmatch.sv
  
    // ID STATE
    output logic [255:0] wr_live,
-@@ -271,7 +274,10 @@
+@@ -271,10 +274,18 @@
  
    // TIME-OUT SCAN
    // Visits wait while a CQ record is leaving, so that MISSING_READ never
 -  // meets another record in the same cycle.
-+  // meets another record in the same cycle. A visit that would expire a read
-+  // while the checker holds an LBA of that ID whose last beat came before the
-+  // visit's edge leaves the read for one more pass instead, so that a read
-+  // whose data have all arrived is never timed out, and the scan never stops.
++  // meets another record in the same cycle. A visit also waits while the
++  // checker holds an LBA of the visited ID whose last beat came before the
++  // cycle, so that a read whose data have all arrived is never timed out.
++  // After its first cycle at an ID the wait lasts only if the visit would
++  // expire a read, so that LBAs of an ID without a waiting read cannot stop
++  // the scan. Both terms are flops, to keep the scan's step short.
    logic [15:0]      scan_wait;
    logic [CID_W-1:0] scan_id;
    logic             scan_due;
-@@ -286,9 +292,11 @@
++  logic             scan_arrived;
++  logic             scan_expiring;
++  logic             scan_held;
+   logic             scan_visit;
+   logic             scan_hit;
+   logic             scan_expire;
+@@ -284,11 +295,24 @@
+ 
+   assign s3_record   = s3_unknown | s3_status_err;
    assign scan_due    = scan_wait == 16'd0;
-   assign scan_visit  = scan_due & ~s3_record;
+-  assign scan_visit  = scan_due & ~s3_record;
++  assign scan_held   = tail_held & (scan_arrived | scan_expiring);
++  assign scan_visit  = scan_due & ~s3_record & ~scan_held;
    assign scan_hit    = scan_visit & rd_cq[scan_id] & rd_wait[scan_id];
--  assign scan_expire = scan_hit & (age[scan_id] == 2'd2);
-+  assign scan_expire = scan_hit & (age[scan_id] == 2'd2) & ~tail_held;
+   assign scan_expire = scan_hit & (age[scan_id] == 2'd2);
    assign missing     = scan_expire & good[scan_id];
--  assign scan_age    = age[scan_id] + 2'd1;
-+  assign scan_age    = (age[scan_id] == 2'd2) ? 2'd2 : age[scan_id] + 2'd1;
+   assign scan_age    = age[scan_id] + 2'd1;
 +  assign scan_cid    = scan_id;
 +  assign scan_step   = scan_visit;
++
++  always_ff @(posedge clk) begin
++    if (core_reset) begin
++      scan_arrived  <= 1'b1;
++      scan_expiring <= 1'b0;
++    end else begin
++      scan_arrived  <= scan_visit;
++      scan_expiring <= rd_cq[scan_id] & rd_wait[scan_id] & (age[scan_id] == 2'd2);
++    end
++  end
  
    always_ff @(posedge clk) begin
      if (core_reset) begin
 diff -u -r a/rtl/qex_regs.sv b/rtl/qex_regs.sv
 --- a/rtl/qex_regs.sv	2026-12-27 06:55:39.959207517 +0000
-+++ b/rtl/qex_regs.sv	2026-12-27 07:54:42.283723257 +0000
-@@ -54,6 +54,8 @@
++++ b/rtl/qex_regs.sv	2026-12-27 08:23:03.873763597 +0000
+@@ -4,6 +4,7 @@
+   input  logic        core_reset,
+   input  logic        ctl_clk,
+   input  logic        ctl_reset,
++  input  logic        ctl_reset_next,   // ctl_reset after the next control edge
+   input  logic        ctl_phase,
+ 
+   // AXI4-LITE
+@@ -54,6 +55,8 @@
    input  logic        st_idle,
    input  logic        st_limit_done,
    input  logic        st_clearing,
@@ -213,7 +296,7 @@ diff -u -r a/rtl/qex_regs.sv b/rtl/qex_regs.sv
    input  logic [8:0]  st_outstanding,
    input  logic [6:0]  st_entries,
    input  logic [4:0]  st_held,
-@@ -239,7 +241,7 @@
+@@ -239,7 +242,7 @@
    logic [31:0] strobe_mask;
    logic [31:0] new_bits;
    logic [31:0] kept_bits;
@@ -222,7 +305,7 @@ diff -u -r a/rtl/qex_regs.sv b/rtl/qex_regs.sv
  
    assign strobe_mask = {{8{write_strobes[3]}}, {8{write_strobes[2]}}, {8{write_strobes[1]}}, {8{write_strobes[0]}}};
    assign new_bits    = write_data & strobe_mask;
-@@ -276,14 +278,14 @@
+@@ -276,14 +279,14 @@
          ADDR_LBA_BASE_HI:     cfg_lba_base[63:32] <= new_bits | (cfg_lba_base[63:32] & kept_bits);
          ADDR_DATA_BASE_LO:    cfg_data_base[31:0] <= new_bits | (cfg_data_base[31:0] & kept_bits);
          ADDR_DATA_BASE_HI:    cfg_data_base[63:32] <= new_bits | (cfg_data_base[63:32] & kept_bits);
@@ -239,7 +322,7 @@ diff -u -r a/rtl/qex_regs.sv b/rtl/qex_regs.sv
    // Each request flop is high for one control cycle. The core takes it only
    // in the core cycle that ends on a control edge, so exactly once.
    logic control_write;
-@@ -291,7 +293,6 @@
+@@ -291,7 +294,6 @@
    logic stop_request;
    logic clear_counters_request;
    logic clear_errors_request;
@@ -247,7 +330,7 @@ diff -u -r a/rtl/qex_regs.sv b/rtl/qex_regs.sv
  
    assign control_write = write_go && (write_address == ADDR_CONTROL);
  
-@@ -301,13 +302,11 @@
+@@ -301,13 +303,11 @@
        stop_request           <= 1'b0;
        clear_counters_request <= 1'b0;
        clear_errors_request   <= 1'b0;
@@ -261,7 +344,7 @@ diff -u -r a/rtl/qex_regs.sv b/rtl/qex_regs.sv
      end
    end
  
-@@ -318,7 +317,16 @@
+@@ -318,7 +318,16 @@
      cmd_stop         <= stop_request && ctl_phase;
      counters_clear   <= clear_counters_request && ctl_phase;
      cmd_clear_errors <= clear_errors_request && ctl_phase;
@@ -271,15 +354,15 @@ diff -u -r a/rtl/qex_regs.sv b/rtl/qex_regs.sv
 +  // ERROR LOG POP
 +  // An ERRLOG_HI read pops on the core edge after the control edge that
 +  // takes its data, and only if that data was a record and no control reset
-+  // cuts the read on that edge. A record that arrives in an empty log
-+  // meanwhile stays. CLEAR_ERRORS acts between control edges, and wins over
-+  // a pop on the same edge.
++  // holds the port's rvalid low from that edge on. A record that arrives in
++  // an empty log meanwhile stays. CLEAR_ERRORS acts between control edges,
++  // and wins over a pop on the same edge.
 +  always_ff @(posedge clk) begin
-+    errlog_pop <= read_go && (read_address == ADDR_ERRLOG_HI) && ctl_phase && (errlog_level != 5'd0) && !ctl_reset;
++    errlog_pop <= read_go && (read_address == ADDR_ERRLOG_HI) && ctl_phase && (errlog_level != 5'd0) && !ctl_reset && !ctl_reset_next;
    end
  
    // EVENT COUNTERS
-@@ -357,10 +365,23 @@
+@@ -357,10 +366,23 @@
      end
    end
  
@@ -305,7 +388,7 @@ diff -u -r a/rtl/qex_regs.sv b/rtl/qex_regs.sv
  
    always_comb begin
      case (read_address)
-@@ -380,8 +401,8 @@
+@@ -380,8 +402,8 @@
        ADDR_LBA_BASE_HI:     read_word = cfg_lba_base[63:32];
        ADDR_DATA_BASE_LO:    read_word = cfg_data_base[31:0];
        ADDR_DATA_BASE_HI:    read_word = cfg_data_base[63:32];

@@ -1,5 +1,5 @@
 --- a/doc/interface.rst	2026-12-27 07:45:25.620477122 +0000
-+++ b/doc/interface.rst	2026-12-27 07:56:16.032680947 +0000
++++ b/doc/interface.rst	2026-12-27 08:53:28.136787071 +0000
 @@ -135,7 +135,9 @@
    marks its LBAs unwritten (content unknown), then releases and frees.
  * A read with a nonzero status is logged as ``STATUS``. A read's ID is freed
@@ -11,23 +11,27 @@
  
  A repeated or stale CQ entry is caught only while its ID is free. Once the
  ID has been issued again, the entry matches the new command and completes
-@@ -222,6 +224,15 @@
+@@ -222,6 +224,19 @@
  unexpected until the ID is issued again. TIMEOUT must therefore be set longer
  than the worst skew between a read's data and its CQ entry at the ports.
  
-+An LBA has arrived once its last beat has been taken. A visit that would
-+time a read out while the block holds an LBA of that ID whose last beat was
-+taken before the edge that begins the visit's cycle, and which is not yet
-+judged, leaves the read for one more pass. An LBA whose last beat is taken
-+before the edge that begins the cycle of the visit that times the read out
-+therefore counts for the read, and a read whose LBAs have all arrived by
-+then is not timed out. An LBA whose last beat is taken on that edge or later
-+is unexpected. Each such pass adds one pass to the read's time-out.
++An LBA has arrived once its last beat has been taken. A visit of the scan
++also waits while the block holds an LBA of the visited ID whose last beat
++was taken before the edge that begins the cycle, and which is not yet
++judged; after the visit's first cycle at that ID this wait lasts only while
++the visit would time a read out. The read is timed out in the first cycle
++without a wait, so an LBA whose last beat is taken before the edge that
++begins that cycle counts for the read, and a read whose LBAs have all
++arrived by then is not timed out. An LBA whose last beat is taken on that
++edge or later is unexpected. These waits lengthen the time-out; LBAs with
++the ID of a read being timed out that follow each other with no gap between
++their judgements hold the scan for as long as they last, which LBAs of 32
++beats never do.
 +
  An LBA whose signature version has come round a full lap of the version
  space (2^14 writes and deallocates elsewhere since it was last written)
  counts as raced only when its stored version falls among those issued since
-@@ -332,11 +343,12 @@
+@@ -332,11 +347,12 @@
  0x038    DATA_BASE_LO       RW    0            PRP1 base
  0x03C    DATA_BASE_HI       RW    0
  0x040    IRQ_ENABLE         RW    0            bit 0 ERROR, bit 1 DONE,
@@ -42,7 +46,7 @@
  0x048    ERRLOG_LEVEL       RO    -            [4:0] records held, [31:16]
                                                 records dropped (saturating)
  0x04C    ERRLOG_LO          RO    -            oldest record, bits 31:0 (0 when
-@@ -369,8 +381,8 @@
+@@ -369,8 +385,8 @@
  0x0C0    LBAS_UNEXPECTED    RO    0            read LBAs not expected
  =======  =================  ====  ===========  ===================================
  
@@ -53,7 +57,7 @@
  
  START sets RUNNING and STARTED, loads the generator's state from SEED and
  clears its command count. It is ignored while RUNNING or CLEARING is set.
-@@ -388,6 +400,20 @@
+@@ -388,6 +404,20 @@
  made, and RUNNING then clears. Every drawn command is presented.
  IDLE is set when no command is drawn and waiting, outstanding or held.
  
@@ -74,7 +78,7 @@
  A write to a configuration register takes effect from the next command
  drawn, with these exceptions. MAX_OUTSTANDING acts on every command that
  issues after the write, held ones included. NSID, LBA_BASE and DATA_BASE are
-@@ -406,7 +432,16 @@
+@@ -406,7 +436,16 @@
  ---------
  
  The log holds 16 records of 64 bits, oldest first. Records that arrive when
@@ -82,8 +86,8 @@
 +it is full are dropped and counted. Reading ERRLOG_HI removes the record
 +that the read returns, on the first core edge after the control edge that
 +takes the read data (the edge on which ``s_axil_rvalid`` rises). A read that
-+returns no record, or that a control reset taken on that control edge cuts,
-+removes nothing. A record that arrives on that control edge or later is not
++returns no record, or that a control reset taken on that control edge or
++before cuts, removes nothing. A record that arrives on that control edge or later is not
 +removed by the read: in a full log, one that arrives on the control edge is
 +dropped, and one that arrives on the next edge takes the freed slot.
 +CLEAR_ERRORS acts on a core edge between two control edges; on the pop's
@@ -92,7 +96,7 @@
  cycle, and they are stored in the order ``cq_``, ``fr_``, ``rd_``.
  MISSING_READ comes from the time-out scan and is stored as a ``cq_`` record.
  A CQ entry's own record never arrives in the same cycle as a BAD_FETCH
-@@ -450,7 +485,10 @@
+@@ -450,7 +489,10 @@
                    ``rd_`` is dropped, and the next beat taken after the reset
                    is the first beat of an LBA. The control registers keep
                    their values and the AXI4-Lite port keeps working.
@@ -104,7 +108,7 @@
  ``ctl_rst_n``     Control registers take their reset values, and an AXI4-Lite
  alone             transaction in progress is lost. The core keeps running and
                    takes each reset value as it takes a written one
-@@ -459,7 +497,8 @@
+@@ -459,7 +501,8 @@
                    returns to 0 on the third ``ctl_clk`` edge after the pin
                    falls, so every LBA whose first beat is taken on ``rd_``
                    from the sixth core edge after the pin falls is judged
@@ -114,7 +118,7 @@
  both              Both of the above. ``ctl_clk`` keeps running during the
                    reset, and its phase restarts when the joint reset ends,
                    on the fourth core edge after the first of the two pins
-@@ -503,7 +542,11 @@
+@@ -503,7 +546,11 @@
  ==========================  ======  ===========================================
  
  A shorter ``core_rst_n`` pulse of at least 4 cycles still resets the core
@@ -127,7 +131,7 @@
  
  Where requests meet
  -------------------
-@@ -545,10 +588,26 @@
+@@ -545,10 +592,26 @@
                                              first. ``cq_ready`` stays high.
  CLEAR_COUNTERS and a counted event          the event is lost
  CLEAR_ERRORS and a new record               the record is kept

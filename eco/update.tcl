@@ -61,8 +61,9 @@ proc added_cells {block masters} {
 # LOAD ISOLATION
 # Where new logic reads a net that release 2.1's cells also read, a buffer
 # beside the net's driver takes the new loads, so that the release's paths
-# see one small input more instead of the new gates and their wires. Clock,
-# scan and test enable pins are left alone.
+# see one small input more instead of the new gates and their wires. A new
+# register's scan hop gets one too, so that hold repair may slow it. Clock
+# and test enable pins are left alone.
 set isolated 0
 set new_loads [dict create]
 set added [added_cells $block $masters]
@@ -71,7 +72,7 @@ foreach inst $added {
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
     set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isInputSignal] || $pin in {CLK SI SE} || [$net getSigType] ne "SIGNAL"} {
+    if {$net eq "NULL" || ![$iterm isInputSignal] || $pin in {CLK SE} || [$net getSigType] ne "SIGNAL"} {
       continue
     }
     set old_loads 0
@@ -111,8 +112,8 @@ dict for {net_name pins} $new_loads {
 }
 puts "ECO load isolation: $isolated buffers on nets that release 2.1's cells also read"
 
-# Cells that kept their place and kind are locked while the new ones are
-# legalized, so that only those move.
+# Cells that kept their place and kind stay locked until the route, so
+# that only new cells move in legalization and repair.
 set added [added_cells $block $masters]
 set added_names [dict create]
 foreach inst $added {
@@ -126,9 +127,6 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 check_placement -verbose
 
 # NEW CLOCK SINKS
@@ -205,23 +203,12 @@ unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
 report_corner_slack repaired
 
-set added [added_cells $block $masters]
-set added_names [dict create]
-foreach inst $added {
-  dict set added_names [$inst getName] 1
-}
-set locked {}
-foreach inst [$block getInsts] {
-  if {![dict exists $added_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+set added [added_cells $block $masters]
 
 # The wires of every net at a new cell are drawn again, with those that the
 # update changed.

@@ -81,6 +81,7 @@ def main():
     parser.add_argument('--scan-en', default='scan_en')
     parser.add_argument('--scan-out', default='scan_out')
     parser.add_argument('--spare-prefix', default='spare_')
+    parser.add_argument('--gate-prefix', default='synth_')
     parser.add_argument('--out', required=True)
     parser.add_argument('--tcl-out', required=True, help='new registers and their clock peers')
     parser.add_argument('--report', required=True)
@@ -335,6 +336,16 @@ def main():
     moved = sum(1 for gate, name in renames.items() if gate != name)
     unmatched = sorted(gate for gate, name in renames.items() if name.startswith('eco_gate_'))
     report.append(f'clock gates named after the layout\'s: {moved} renamed, {len(unmatched)} new')
+
+    # GATE NAMES
+    # Synthesis numbers its gates anew too, and a number that a layout cell
+    # of another kind also has would pair the two by name. Every gate of the
+    # new netlist that is neither a register nor a clock gate nor a macro
+    # gets a prefix, so that gates pair by function alone.
+    for name, (master, connections, _) in new.items():
+        if PLAIN_FLOP.match(master) or master.startswith(('ICG', 'DFF', 'SDF', 'fakeram')):
+            continue
+        renames[name] = args.gate_prefix + name
 
     # CLOCK GATES
     # Synthesis ties the test enable of inferred clock gates low; the layout

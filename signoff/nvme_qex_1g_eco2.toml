@@ -26,33 +26,32 @@ start = "build/grade_1g/pnr/8_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   # placement: cells of the old cones that the updated netlist no longer uses
-  "_053048_",
-  "_064461_",
+  "_053037_",
+  "_053039_",
+  "_053040_",
   "_066250_",
   "_068054_",
   "_069045_",
-  "rebuffer2851",
-  "rebuffer2852",
-  "rebuffer2854",
-  "rebuffer4814",
-  "remap5520",
+  "hold7383",
   "u_regs.pop_request$_SDFF_PP0_",
   # clock tree: the new registers, each a new sink on a leaf of its clock gate
   "u_regs.irq_enable[3]$_SDFFE_PP0P_",
   "u_regs.ready$_SDFFE_PP0P_",
   "u_checker.tail_held$_SDFF_PP0_",
+  "u_cqmatch.scan_expiring$_SDFF_PP0_",
+  "u_cqmatch.scan_arrived$_SDFF_PP1_",
   "u_checker.lookup_tail$_SDFFE_PP0P_",
   "u_checker.cur_tail$_SDFFE_PP0P_",
 ]
 reason = "the removed cells belong to the old cones of changed registers and drive nothing after the update; the new registers are new sinks of the tree, each on the leaf of the nearest register of its own clock gate"
 
 # ECO TARGETS
-# No start cell moves or changes size. The estimate is the 242 cells that
+# No start cell moves or changes size. The estimate is the 274 cells that
 # the netlist update adds at this grade before the route; cells added may be
 # twice that. Setup at SS stays within 5 ps of release 2.1's.
 [[goal]]
 figure = "cells_added"
-max = 484
+max = 548
 
 [[goal]]
 figure = "cells_resized"

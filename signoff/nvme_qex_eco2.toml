@@ -26,36 +26,29 @@ start = "build/pnr/8_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   # placement: cells of the old cones that the updated netlist no longer uses
-  "_064549_",
   "_066328_",
   "_068164_",
   "_069183_",
   "hold6631",
-  "rebuffer2711",
-  "rebuffer2712",
-  "rebuffer2713",
-  "rebuffer2714",
-  "rebuffer2715",
-  "rebuffer3125",
-  "rebuffer4760",
-  "rebuffer4761",
   "u_regs.pop_request$_SDFF_PP0_",
   # clock tree: the new registers, each a new sink on a leaf of its clock gate
   "u_regs.irq_enable[3]$_SDFFE_PP0P_",
   "u_regs.ready$_SDFFE_PP0P_",
   "u_checker.tail_held$_SDFF_PP0_",
+  "u_cqmatch.scan_expiring$_SDFF_PP0_",
+  "u_cqmatch.scan_arrived$_SDFF_PP1_",
   "u_checker.lookup_tail$_SDFFE_PP0P_",
   "u_checker.cur_tail$_SDFFE_PP0P_",
 ]
 reason = "the removed cells belong to the old cones of changed registers and drive nothing after the update; the new registers are new sinks of the tree, each on the leaf of the nearest register of its own clock gate"
 
 # ECO TARGETS
-# No start cell moves or changes size. The estimate is the 249 cells that
+# No start cell moves or changes size. The estimate is the 253 cells that
 # the netlist update adds at this grade before the route; cells added may be
 # twice that. Setup at SS stays within 5 ps of release 2.1's.
 [[goal]]
 figure = "cells_added"
-max = 498
+max = 506
 
 [[goal]]
 figure = "cells_resized"

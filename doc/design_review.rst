@@ -19,7 +19,10 @@ revision B, after the placed trials and before the spare cells were laid
 out. Cases 60 to 63 come from the review of the plan's section on the
 metal-only ECO of release 2.2 (the READY interrupt), by a reviewer who saw
 only the requirements and that section, before the patches were written.
-The last column names the bench run, model check or flow run in this repository
+Cases 64 to 69 come from the review of the plan's section on the functional
+ECO of release 2.2 and the changed specification, by a reviewer who saw only
+the requirements, the plan and the specification, after the first form of
+the change was laid out. The last column names the bench run, model check or flow run in this repository
 that covers the case.
 
 .. list-table::
@@ -648,3 +651,71 @@ that covers the case.
        control reset once that is taken.
      - bench ``test=reset_both``: both resets with READY enabled and ``irq``
        high, ``irq`` low from the cycle in which the control reset is taken
+   * - 64
+     - The ECO stage repairs the new logic for setup only. A new register's
+       scan hop from its anchor is a bare new net on the anchor's output,
+       which nothing can slow, and can run from an early leaf to a later one.
+     - high
+     - Every new load on a start net, scan hops included, gets a buffer
+       beside the net's driver, and the new logic is repaired for hold at
+       the flow's 7 ps margin with start cells and nets untouchable. At
+       1 GHz the hop from ``quarter[44]`` to ``scan_arrived`` had -9.6 ps
+       before the hop was buffered.
+     - sign-off hold at FF in both modes on both ECO layouts and the scan
+       shift simulation (run 34); run 33
+   * - 65
+     - The time-out's hold does not pin down its edge. A visit that waits for
+       error records, or an LBA of the ID that ends during a hold, counts an
+       LBA that the text calls unexpected, and 1-beat LBAs of one ID sent
+       back to back stop every time-out.
+     - medium
+     - The specification counts the edge from the cycle in which the visit
+       is made, after every wait. The visit waits in its first cycle at an
+       ID for any held LBA of it, and after that only while it would expire
+       a read, from a registered term, so LBAs of an ID without a waiting
+       read hold the scan one cycle at most. The one remaining hold (LBAs of
+       the read being timed out with no gap between their judgements) is
+       stated; 32-beat LBAs never give it.
+     - bench ``test=timeout_wait`` (record waits across the time-out edge)
+       and ``test=timeout_stream`` (1-beat LBAs of another ID streamed
+       across three passes, fails on the first form), run 7
+   * - 66
+     - CLEAR_ERRORS and the pop act on one core edge: the pop's CLEAR term
+       looked at the wrong edge, and no row of the specification covers the
+       pair.
+     - medium
+     - The log's clear wins over a pop on the same edge and keeps that
+       edge's records, so nothing more is removed; the CLEAR term was
+       redundant, since a clear acts between control edges, and is gone.
+       The specification has the row.
+     - bench ``test=errlog_edges`` (a clear on the pop's edge and one
+       control cycle either side, new records around it), run 7
+   * - 67
+     - A control reset taken on the read's data edge holds ``s_axil_rvalid``
+       low, but the pop still removes the record, which is lost uncounted.
+     - medium
+     - The pop is loaded only when neither the control reset nor its next
+       value is set. The reviewer's case, a reset taken before the data
+       edge, was mended first; the bench then found the reset taken on the
+       edge itself.
+     - bench ``test=errlog_cut`` (a control reset taken on each edge around
+       the data edge), its own run; fails on both earlier forms
+   * - 68
+     - A full log: a record arriving on the data edge is dropped, although
+       the text said that such a record stays and that the pop frees room.
+     - low
+     - The specification says that the read never removes such a record,
+       that one on the data edge meets a full log and one on the pop's edge
+       takes the freed slot.
+     - bench ``test=errlog_edges`` (full log, a record at every edge from 12
+       before the data edge to 8 after)
+   * - 69
+     - A read's ID is freed when its last LBA is judged, not when its last
+       beat is taken, so OUTSTANDING and the next ID differ from the text in
+       between.
+     - low
+     - The specification frees the ID once every LBA has arrived and been
+       judged, which follows the last beat by the beat buffer and the
+       look-up.
+     - specification only; no bench check compares OUTSTANDING cycle by
+       cycle around a read's last beat

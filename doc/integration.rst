@@ -8,42 +8,48 @@ what the chip team must do to place, time and feed the copies, and what it
 may rely on. The behaviour at the ports is in the interface specification.
 
 Every figure names the run that made it. Release 2.1 is signed off by run
-28; its figures are in the section on revision B. The READY interrupt of
-release 2.2 is a metal-only change of release 2.1's layouts (run 31). The later sections keep the
+28; its figures are in the section on revision B. Release 2.2 is a
+functional ECO of release 2.1's layouts (runs 33 and 34). The later sections keep the
 figures of release 1.2 (run 12) and of the 1 GHz grade of release 1.4 (run
 17) where revision B does not change them: pins, pin order, outline, bumps,
 stack, modes and resets are the same in every release since 1.1.
 
-The READY interrupt (release 2.2)
----------------------------------
+Release 2.2
+-----------
 
-Release 2.2 adds one interrupt source to release 2.1 as a metal-only ECO of
-both grades: READY, IRQ_STATUS bit 3 at 0x044, enabled by IRQ_ENABLE bit 3
-at 0x040. READY is set once the shadow's clearing sweep and the core reset
-have both ended, so software that enables it learns when START can be
-written without polling STATUS.CLEARING. The interface specification gives
-the exact edges. Bit 3 of both registers read 0 in release 2.1.
+Release 2.2 changes three things that software and the tester see, at both
+grades, as a functional ECO of release 2.1's layouts:
 
-For the chip nothing changes at the pins or in the base layers: the same
-cells stand in the same places, and the GDS of each grade differs from
-release 2.1's on M1 to M5 and V1 to V4 alone (M6, M7, V5, V6 and every layer
-below M1 are unchanged, ``make eco2-masks``). The abstract keeps release
-1.2's pins, shapes and pin order. The netlist has the same cells, with two
-spare flops, two spare buffers and 18 spare gates (20 at 1 GHz) wired in,
-so the ECO's netlist, SPEF and timing models replace release 2.1's. Each
-spare flop joins a scan chain, which stays within one flop of the others
-(840 to 841 flops), so the chain lengths of the test program change by one
-flop in two chains.
+* READY, IRQ_STATUS bit 3 at 0x044, enabled by IRQ_ENABLE bit 3 at 0x040,
+  is set once the shadow's clearing sweep and the core reset have both
+  ended, so software that enables it learns when START can be written
+  without polling STATUS.CLEARING. Bit 3 of both registers read 0 in
+  release 2.1.
+* An ERRLOG_HI read removes exactly the record that it returns. In release
+  2.1 a read of an empty log could remove a record that arrived during the
+  read, unread and uncounted; a driver that reads ERRLOG_LO and ERRLOG_HI
+  until the code field is 0 met this.
+* A read whose LBAs have all been taken on ``rd_`` before its time-out is no
+  longer timed out, and an LBA is never both counted for a read and
+  reported with MISSING_READ.
+
+The interface specification gives the exact edges.
+
+For the chip the pins, pin order, outline, macros, bumps, grid and clock
+tree stay as release 2.1 has them: the abstract keeps release 1.2's pins,
+shapes and pin order (``make handoff-check``). Cells are added (253 at
+875 MHz, 274 at 1 GHz, of which 135 and 145 are buffers that keep the new
+loads off release 2.1's nets) and 5 and 8 are removed; no other cell moves
+or changes size. The GDS therefore changes on the base layers around the
+new cells, and the ECO's netlist, SPEF and timing models replace release
+2.1's. Seven new registers join scan chains that were one flop short and
+one register leaves its chain, so the chains stay at 840 and 841 flops and
+the test program's chain lengths change.
 
 ================================  =================  =================
-figure, at SS unless named        875 MHz (run 31)   1 GHz (run 31)
+figure, at SS unless named        875 MHz (run 33)   1 GHz (run 33)
 ================================  =================  =================
-setup; hold at FF, both modes     +176.7; +5.3 ps    +138.9; +7.0 ps
-power, workload run               25.96 mW           27.98 mW
-static drop VDD, VSS              1.37%, 1.45%       1.38%, 1.53%
-insertion delay, core, control    287.3, 277.6 ps    287.2, 278.6 ps
-new sinks less their leaf's mean  +1.1, -0.1 ps      -0.2, -4.2 ps
-port skew                         8.5 ps             8.9 ps
+setup; hold at FF, both modes     +176.6; +7.1 ps    +136.5; +7.0 ps
 ================================  =================  =================
 
 The handler. On ``irq`` the handler reads IRQ_STATUS. READY has no write to

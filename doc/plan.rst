@@ -506,7 +506,7 @@ constraints, flow and settings of release 2.1 stay as they are, so that make
 rebuilds its databases, and the change starts from each grade's final
 routed database, whose DEF must equal run 28's. The specification, model,
 vectors, RTL and bench change as patches in ``eco/`` that make applies to a
-copy. The change needs five registers and about a hundred gates, more than
+copy. The change needs seven registers and about a hundred gates, more than
 the spare clusters hold, so cells are added: no start cell moves or changes
 kind, the pins, outline, placement and clock tree stay, and only the cells
 of the old cones that the new netlist no longer uses are removed.
@@ -524,23 +524,36 @@ READY           set on the sweep's last cycle or after a    ``ready``,
 ERRLOG_HI pop   the core flop that pops the log is loaded   none (the control
                 on the control edge that takes the read     flop that held the
                 data, from the read's decode, the log's     request is gone)
-                level and CLEAR_ERRORS on that edge, so
-                the pop acts on the next core edge and
-                only on the record returned
+                level and the control reset's present and
+                next value, so the pop acts on the next
+                core edge and only on a record that the
+                port delivers
 time-out order  the checker flags the LBA that waits for    ``lookup_tail``,
                 its look-up and the current LBA when their  ``cur_tail``,
-                last beat has been taken; a registered      ``tail_held``
-                hold, computed for the ID that the scan
-                visits next from the two flags and the
-                beat stage, stops the visit while such an
-                LBA of that ID has not been counted
+                last beat has been taken; a registered      ``tail_held``,
+                hold, computed for the ID that the scan     ``scan_arrived``,
+                visits next from the two flags and the      ``scan_expiring``
+                beat stage, makes the visit wait: in its
+                first cycle at the ID, and after that only
+                while the visit would expire a read
 ==============  ==========================================  =================
 
 The hold is registered so that the scan's expire path, which fans out to
 the 256 ``rd_wait`` bits, starts at a flop. With the comparison on that
 path, setup at 875 MHz fell to +31.2 ps. The price is one edge: an LBA whose
 last beat is taken on the edge that begins the expiring visit is not held,
-and the specification counts it as unexpected.
+and the specification counts it as unexpected. The wait after the first
+cycle reads whether the visit would expire a read from a flop loaded in the
+cycle before, so that LBAs of an ID without a waiting read hold the scan for
+one cycle at most, and the scan's step keeps clear of the ID multiplexers.
+Two other forms were laid out and dropped. Waiting only at an expiring
+visit, read straight from the multiplexers, cost 100 ps on the scan's step
+on the placement estimate. Leaving a held read for one more pass changed the
+age and expire nets that fan out to 256 IDs: 284 and 772 cells were added,
+and setup fell to +148.6 and +108.7 ps. LBAs with the ID of a read being
+timed out can still hold the scan while they follow each other with no gap
+between their judgements, which 32-beat LBAs never do, since the beat
+buffer holds 16 beats.
 
 The netlist. The patched RTL is synthesized with release 2.1's script and
 settings for each grade. Before the layout takes it, a script gives it the
@@ -550,7 +563,9 @@ the inferred clock gates open on ``scan_en``, the scan outputs come from the
 chain tails, and the spares are copied. Synthesis numbers inferred clock
 gates anew, and the layout pairs gates by name, so each gate takes the name
 of the layout's gate that clocks most of the same registers and macros.
-Without that, 3,445 registers changed gate. Each new register joins a chain
+Without that, 3,445 registers changed gate. Every other gate gets a prefix,
+so that no gate pairs by name with a layout cell of another kind and gates
+pair by function alone. Each new register joins a chain
 that is one flop short, behind the register of its own fan-in on such a
 chain, or behind the chain register nearest to its fan-in, and the control
 flop that the pop no longer needs leaves its chain. The chains stay at 840
@@ -560,11 +575,16 @@ The layout. One stage works on the release database. The layout tool
 updates the netlist with every start cell locked: cells that compute the
 same function stay, with their wires, and the rest of the new netlist comes
 in. Where new logic reads a net that release 2.1's cells also read, a
-buffer takes the new loads, so that the release's paths gain one small
-input instead of new gates and their wires. Without that, ``x_cid[1]``
-gained three loads and the checker's outcome path lost 56 ps. The new logic
-is then sized for setup with every start cell and net untouchable, aiming
-20 ps above the configuration's goal on placement estimates. The new cells
+buffer beside the net's driver takes the new loads, so that the release's
+paths gain one small input instead of new gates and their wires. A new
+register's scan hop gets such a buffer too, so that hold repair may slow
+it: at 1 GHz one hop from its anchor missed hold by 9.6 ps without. Without
+that, ``x_cid[1]`` gained three loads and the checker's outcome path lost
+56 ps; with the buffer beside the loads it still lost 17 ps to the wire. The
+new logic is then sized for setup, with buffers added or taken out, aiming
+20 ps above the configuration's goal on placement estimates, and repaired
+for hold at the flow's 7 ps margin, with every start cell and net
+untouchable. The new cells
 are legalized, each new register hangs on the leaf of the nearest register
 of its own clock gate, and the changed nets are routed with the rest left
 in place. The stage stops on a router violation, an open or an antenna
@@ -572,12 +592,14 @@ violation.
 
 Checks before sign-off. make checks that the removed cells and the new
 sinks are exactly those that the configuration's frozen table excepts, and
-sign-off's equiv check proves the layout against the patched RTL before
-the GDS is written.
+sign-off's equiv and frozen checks prove the layout against the patched RTL
+and hold it to that table before the GDS is written. Start cells stay
+locked from the netlist update to the route, since the repair's own
+legalization once moved one by 54 nm.
 
 Targets. The configurations keep release 2.1's limits and hold the ports,
 pins, pin order, outline, placement and clock tree. No start cell may move
 or change size. Cells added may be twice what the stage adds at each grade
-(229 and 242, of which 120 and 125 are isolation buffers), within 1% of the
+(253 and 274, of which 135 and 145 are isolation buffers), within 1% of the
 block. Setup at SS must stay within 5 ps of release 2.1's, and hold at FF
 above 5 ps in both modes.

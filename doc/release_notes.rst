@@ -3,7 +3,7 @@ Release notes
 
 Releases 1.0 to 1.3 are the 875 MHz grade, release 1.4 adds the 1 GHz
 grade, releases 2.0 and 2.1 are revision B of both, and release 2.2, not
-yet made, is a metal-only ECO of release 2.1. Each release's figures come
+yet made, is a functional ECO of release 2.1. Each release's figures come
 from the run that the text names; the records are in ``runs/``. Main builds
 only the latest revision. An earlier release is rebuilt from its own
 commit, in a clone with an empty build folder:
@@ -25,34 +25,36 @@ release    commit     rebuilt by
 Release 2.2 (not made)
 ----------------------
 
-Release 2.2 adds the READY interrupt (IRQ_STATUS and IRQ_ENABLE bit 3: the
-shadow's clearing sweep and the core reset have both ended) to release 2.1
-as a metal-only ECO of both grades. Its configurations are
-``signoff/nvme_qex_eco2.toml`` and ``signoff/nvme_qex_1g_eco2.toml``. The
-release itself (``make signoff --record`` and ``--release`` of all four
-configurations from a clean clone, then ``make handoff-check``) has not
-been run; what follows comes from runs 30 to 32 in the working build.
+Release 2.2 makes three changes to release 2.1 at both grades, as a
+functional ECO of its layouts: the READY interrupt (IRQ_STATUS and
+IRQ_ENABLE bit 3: the shadow's clearing sweep and the core reset have both
+ended), an ERRLOG_HI read that removes exactly the record that it returned,
+and a read time-out that is ordered against the read's last LBA. Its
+configurations are ``signoff/nvme_qex_eco2.toml`` and
+``signoff/nvme_qex_1g_eco2.toml``. The release itself (``make signoff
+--record`` and ``--release`` of all four configurations from a clean clone,
+then ``make handoff-check``) has not been run; what follows comes from runs
+33 and 34 in the working build.
 
 * The start is each grade's release 2.1 database, rebuilt by make from the
   locked RTL, constraints and flow; its DEF equals run 28's (sha256
   afe28739... and 898d7de9...).
-* 22 spares at 875 MHz and 24 at 1 GHz (two flops, two buffers and the
-  gates) carry the change, with no cell added, removed, resized or moved.
-  Each new flop joins a shortest chain (chains stay at 840 and 841 flops)
-  and the nearest leaf of its clock.
-* Masks, from a layer-by-layer comparison of release 2.1's GDS with the
-  ECO's (``make eco2-masks``): M1, V1, M2, V2, M3, V3, M4, V4 and M5
-  change; every layer below M1, V5, M6, V6 and M7 is the same at both
-  grades. Sign-off's frozen check holds the base layers, the clock tree and
-  M6, M7, V5 and V6 (45 and 49 nets rerouted).
-* Setup at SS is +176.7 and +138.9 ps (release 2.1: +176.8 and +139.0),
-  hold at FF +5.3 and +7.0 ps, power and drop release 2.1's (run 31).
-* The bench patch mends the bench's time-out bookkeeping, which release
-  2.1's locked bench shares, after run 31's gate-level runs met it.
-* The 875 MHz ECO configuration gives SIGNOFF PASS with every own check
-  (run 32). At 1 GHz run 31 passed 28 checks and run 32 the four that the
-  bench feeds, on the same layout. ``make handoff-check`` passes every view
-  of both ECO layouts, pins in release 1.2's order.
+* The layout takes the resynthesized patched netlist with the start's scan
+  structure: 253 cells added at 875 MHz and 274 at 1 GHz (135 and 145 of
+  them buffers that keep the new loads off release 2.1's nets), 5 and 8
+  removed, none moved or resized. The pins, outline, placement and clock
+  tree are release 2.1's but for the exceptions that the configurations
+  list.
+* Seven new registers join chains that were one flop short, and one leaves
+  its chain, so the chains stay at 840 and 841 flops.
+* Setup at SS is +176.6 and +136.5 ps (release 2.1: +176.8 and +139.0),
+  hold at FF +7.1 and +7.0 ps (run 33).
+* The bench holds six new tests: ``errlog_pop`` and ``read_timeout`` fail on
+  release 2.1's RTL with the READY change alone, ``errlog_cut`` and
+  ``timeout_stream`` on the first form of the mends, and with
+  ``errlog_edges`` and ``timeout_wait`` all pass on the release's.
+* The metal-only form of the READY change (runs 30 to 32) is not part of
+  the release; its flow stays in the tree and runs at commit 9e1e8fe.
 
 Release 2.1
 -----------

@@ -1,12 +1,12 @@
 Run 33: release 2.2 as a functional ECO, the two port faults and their mends
-===========================================================================
+============================================================================
 
 Simulation of release 2.1's RTL with the READY patch showed two faults at
 the ports, both present in release 2.1 as well. The mends need registers
 and gates that the 24 spare clusters cannot give after READY, so release
 2.2 became a functional ECO of release 2.1 that adds cells (the plan's
 section on the functional ECO). Run 33 is the set of bench and layout trials
-in the working build folder, on commits 1a58ac8 and 139de1a, that decided
+in the working build folder, on commits 1a58ac8 to 6687ec6, that decided
 the mends and the ECO stage. Each start database is release 2.1's, rebuilt
 by make from an empty build folder, and its DEF equals run 28's (sha256
 afe28739... at 875 MHz, 898d7de9... at 1 GHz).
@@ -117,11 +117,73 @@ new cells and added one buffer at 1 GHz; the placement estimate that it
 works on reads the start paths up to 35 ps worse than sign-off, so the repair
 is told to close the ends that it can reach.
 
-The final stage adds 229 cells at 875 MHz (120 isolation buffers) and 242
-at 1 GHz (125), removes 5 and 6, and hangs the five new registers on leaves
+That first form added 229 cells at 875 MHz (120 isolation buffers) and 242
+at 1 GHz (125), removed 5 and 6, and hung the five new registers on leaves
 of their own clock gates 0.4 to 11.3 um from the register whose leaf they
 take. Not run in this run: sign-off's other checks and the own checks,
 which are run 34's.
+
+Review, and the forms after it
+------------------------------
+
+The changed sections of the plan and the specification went to a reviewer
+who had no part in them (cases 64 to 69 of the design review). What
+followed, in the order it was laid out:
+
+* Second form. The pop is gated by the control reset, and its redundant
+  CLEAR_ERRORS term goes. An expiring visit that finds an unjudged LBA of
+  its ID leaves the read for one more pass, so that back-to-back LBAs of
+  one ID cannot stop the scan. Waiting only at an expiring visit, read
+  straight from the ID multiplexers, had given -99.7 ps at
+  ``scan_wait[10]`` on the placement estimate. The isolation buffer now
+  stands beside the net's driver, the repair may take buffers out, and the
+  new logic is repaired for hold too. A start cell moved 54 nm in the
+  repair's own legalization (sign-off's frozen check failed on
+  ``_073441_``), so start cells now stay locked until the route and the
+  stage's gate runs the frozen check as well.
+* The bench (``errlog_cut``) found that the pop's reset gate sampled the
+  reset before the data edge: a reset taken on that edge still popped an
+  undelivered record. The pop now also reads the reset's next value.
+* Third form. Leaving a read for one more pass changed the age and expire
+  nets that fan out to the 256 IDs, so the update rebuilt their buffer
+  trees (below). The visit waits again, with two flops: in its first cycle
+  at an ID for any held LBA of it, later only while it would expire a read.
+  The 1 GHz update also changed the kind of ``_068054_``, a layout cell
+  whose name a resynthesized gate of another kind had; gates of the new
+  netlist now carry a prefix. At 1 GHz the new hop from ``quarter[44]`` to
+  ``scan_arrived`` missed hold by 9.6 ps, and scan hops are now isolated
+  like the other new loads.
+
+=============================================  ==============  ==============  ========================================
+form                                           cells added,    setup at SS     worst path (hold at FF, where it fails)
+                                               removed
+=============================================  ==============  ==============  ========================================
+first form (visit waits), isolation buffer     229, 5 /        +176.6 /        as release 2.1
+placed by the tool                             242, 6          +139.0 ps
+second form, isolation buffer placed by the    245, 14 /       +159.4 /        ``x_cid[1]`` to ``err_valid`` (14.1 fF
+tool                                           240, 11         +124.0 ps       on the start net); 1 GHz: an isolation
+                                                                               buffer and a new OR3 on the expire gating
+second form, buffer beside the driver, with    284, 25 /       +148.6 /        ``scan_id[1]`` to ``rd_wait[16]``; 1 GHz:
+the pop's next-value gate                      772, 167        +108.7 ps       ``sel_id[6]`` to ``free_is_read``
+third form, scan hops not isolated             245, 5 /        +176.6 /        1 GHz hold -9.6 ps, ``quarter[44]`` to
+                                               267, 8          +136.7 ps       ``scan_arrived``
+third form, scan hops isolated                 253, 5 /        +176.6 /        hold +7.1 and +7.0 ps
+                                               274, 8          +136.5 ps
+=============================================  ==============  ==============  ========================================
+
+Every run of the ECO's design JSON passes on the third form (13 runs, with
+``errlog_cut`` in a run of its own). On the second form ``errlog_cut`` and
+``timeout_stream`` fail::
+
+    BENCH FAIL test=errlog_cut cycle 825: ERRLOG_HI read of a log of 1 with its data due at 800,
+      control reset taken at 798: ERRLOG_LEVEL 0x00000000, expected 1 records and 0 dropped
+    BENCH FAIL test=timeout_stream cycle 1263: read ID 0 not timed out 834 edges after its CQ
+      entry, while ID 255 streamed one-beat LBAs (OUTSTANDING 0x00000001)
+
+The first line is the form with the reset gate alone; the second is the
+first form, whose every visit waited. The seven new registers of the third
+form hang on leaves of their own clock gates 0.3 to 11.3 um from the
+register whose leaf they take.
 
 .. image:: nvme_qex_eco2_functional.png
    :width: 300

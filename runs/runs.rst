@@ -391,15 +391,15 @@ reached sign-off.
      - 55,073, 55,509
      - ``31-eco-2.2-signoff.rst``
    * - 33 functional ECO of 2.1
-     - 1a58ac8, 139de1a
-     - ECO layouts of both grades; equiv and slack PASS
-     - +176.7, +139.0
+     - 1a58ac8 to 6687ec6
+     - ECO layouts of both grades; equiv, frozen and slack PASS
+     - +176.6, +136.5
      - 0
      - +7.1, +7.0
      - 0
      - 0 (router)
-     - 9,644, 9,700
-     - 54,946, 55,394 (229, 242 added)
+     - 9,646, 9,704
+     - 54,970, 55,421 (253, 274 added)
      - ``33-eco-2.2-functional.rst``
 
 Closed and open

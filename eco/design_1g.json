@@ -57,12 +57,11 @@
       "+test=ids +cases=build/eco2/src/tests/cases",
       "+test=raced +cases=build/eco2/src/tests/cases",
       "+test=ready,errors,dealloc_read,errlog_pop,read_timeout,errlog_edges,timeout_stream,timeout_wait +cases=build/eco2/src/tests/cases",
-      "+test=regs,check_regs +cases=build/eco2/src/tests/cases",
+      "+test=regs,check_regs,errlog_cut +cases=build/eco2/src/tests/cases",
       "+test=reset_core +cases=build/eco2/src/tests/cases",
       "+test=reset_ctl,check_reset +cases=build/eco2/src/tests/cases",
       "+test=reset_both,ready_start +cases=build/eco2/src/tests/cases",
-      "+test=ordering,check_write +cases=build/eco2/src/tests/cases",
-      "+test=errlog_cut +cases=build/eco2/src/tests/cases"
+      "+test=ordering,check_write +cases=build/eco2/src/tests/cases"
     ]
   },
   "spec": "build/eco2/src/doc/interface.rst",

@@ -47,9 +47,13 @@ one register leaves its chain, so the chains stay at 840 and 841 flops and
 the test program's chain lengths change.
 
 ================================  =================  =================
-figure, at SS unless named        875 MHz (run 33)   1 GHz (run 33)
+figure, at SS unless named        875 MHz (run 34)   1 GHz (run 34)
 ================================  =================  =================
 setup; hold at FF, both modes     +176.6; +7.1 ps    +136.5; +7.0 ps
+power, workload run               25.97 mW           27.99 mW
+static drop VDD, VSS              1.37%, 1.45%       1.38%, 1.53%
+insertion delay, core, control    287.6, 278.0 ps    287.4, 278.8 ps
+port skew                         8.5 ps             9.1 ps
 ================================  =================  =================
 
 The handler. On ``irq`` the handler reads IRQ_STATUS. READY has no write to

@@ -401,6 +401,18 @@ reached sign-off.
      - 9,646, 9,704
      - 54,970, 55,421 (253, 274 added)
      - ``33-eco-2.2-functional.rst``
+   * - 34 functional ECO sign-off
+     - 7453298
+     - 875 MHz: SIGNOFF PASS, every own check; 1 GHz: every check passed
+       over two runs, goals and record not run whole
+     - +176.6, +136.5
+     - 0
+     - +7.1, +7.0
+     - 0
+     - 0
+     - 9,677, 9,734
+     - 253, 274 added; 5, 8 removed
+     - ``34-eco-2.2-functional-signoff.rst``
 
 Closed and open
 ---------------

@@ -82,6 +82,12 @@ which moves bank 2's accesses to another row.
 pins in release 1.2's order, the two-step netlist proof, both SDC views,
 the SS, TT and FF timing models within their bounds, and the manifest.
 
+CI. ``.ci/run`` alone in a clean clone with an empty ``HOME`` passed on
+commit 5fa6dfa in 1,038 s: sign-off's function checks 1,033 s, the ECO
+configurations' lock, design and bench 320 s (bench 302 and 317 s, against
+60 minutes without finishing before the fork branches). The clone has no
+locked folder beside it, so sign-off's lock check there was not applicable.
+
 Not run: the clean-clone ``make signoff --record`` of all four
 configurations and the ``--release`` runs that make release 2.2, and a
 whole 1 GHz run with this bench.

@@ -188,6 +188,7 @@ register whose leaf they take.
 .. image:: nvme_qex_eco2_functional.png
    :width: 300
 
-The 875 MHz layout (``make eco2-image``): the nets of the added cells, from
-the register file at the top to the checker and the completion matcher in
-the middle; ``nvme_qex_1g_eco2_functional.png`` is the 1 GHz grade's.
+The 875 MHz layout of the third form (``make eco2-image``, the layout that
+run 34 signs off): the nets of the added cells, from the register file at
+the top to the checker and the completion matcher in the middle;
+``nvme_qex_1g_eco2_functional.png`` is the 1 GHz grade's.

@@ -34,7 +34,7 @@ configurations are ``signoff/nvme_qex_eco2.toml`` and
 ``signoff/nvme_qex_1g_eco2.toml``. The release itself (``make signoff
 --record`` and ``--release`` of all four configurations from a clean clone,
 then ``make handoff-check``) has not been run; what follows comes from runs
-33 and 34 in the working build, at commit 7453298.
+33 to 35 in the working build, on the sources of commit 7453298.
 
 * The start is each grade's release 2.1 database, rebuilt by make from the
   locked RTL, constraints and flow; its DEF equals run 28's (sha256
@@ -53,10 +53,9 @@ then ``make handoff-check``) has not been run; what follows comes from runs
   release 2.1's RTL with the READY change alone, ``errlog_cut`` and
   ``timeout_stream`` on the first form of the mends, and with
   ``errlog_edges`` and ``timeout_wait`` all pass on the release's.
-* Run 34: the 875 MHz configuration gives SIGNOFF PASS (30 checks) with
-  every own check in a whole run; at 1 GHz every check passed over two
-  runs, with no whole run. ``make handoff-check`` passes every view of both
-  ECO layouts.
+* Each configuration gives SIGNOFF PASS (30 checks) with every own check
+  in a whole run: 875 MHz in run 34, 1 GHz in run 35. ``make
+  handoff-check`` passes every view of both ECO layouts.
 * The metal-only form of the READY change (runs 30 to 32) is not part of
   the release; its flow stays in the tree and runs at commit 9e1e8fe.
 

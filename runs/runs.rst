@@ -413,6 +413,17 @@ reached sign-off.
      - 9,677, 9,734
      - 253, 274 added; 5, 8 removed
      - ``34-eco-2.2-functional-signoff.rst``
+   * - 35 functional ECO sign-off, 1 GHz
+     - 66d2967
+     - 1 GHz: SIGNOFF PASS in a whole run, every own check
+     - +136.5
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 9,734
+     - 274 added; 8 removed
+     - ``35-eco-2.2-1g-signoff.rst``
 
 Closed and open
 ---------------

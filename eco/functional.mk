@@ -165,6 +165,9 @@ eco2-masks: $(ECO2_FINAL_DB:.odb=.gds) $(ECO2_START_DB:.odb=.gds) scripts/compar
 # SIGN-OFF OF THE ECO LAYOUTS
 # Each runs its own configuration and every own check, with the checks'
 # variables pointed at its database, its hand-off views and the patched RTL.
+# The start database is made first, at this level: below, SIGNOFF_TOML names
+# the ECO's configuration, which the release's own hold ECO stage would read
+# if it had to rebuild.
 ECO2_LEVEL_VARIABLES = ECO2_LEVEL=1 SIGNOFF_TOML=$(ECO2_TOML) FINAL_STAGE=eco2 FINAL_DB=$(ECO2_FINAL_DB) \
   HANDOFF_DIR=$(ECO2_WORK)/handoff CHECKS_DIR=$(ECO2_WORK)/checks CHECK_RTL_FILES="$(ECO2_RTL_FILES)" \
   PROVE_THROUGH=$(ECO2_SYNTH_NETLIST) FLOORPLAN_CHECK_DB=$(ECO2_FINAL_DB) FLOORPLAN_CHECK_NETLIST=$(ECO2_SYNTH_NETLIST) \
@@ -172,26 +175,26 @@ ECO2_LEVEL_VARIABLES = ECO2_LEVEL=1 SIGNOFF_TOML=$(ECO2_TOML) FINAL_STAGE=eco2 F
 
 .PHONY: signoff-eco2 signoff-1g-eco2 own-checks-eco2 own-checks-1g-eco2 handoff-eco2 handoff-1g-eco2 handoff-check-eco2 handoff-check-1g-eco2
 
-signoff-eco2: $(ECO2_SRC)/applied $(ECO2_SYNTH_NETLIST)
+signoff-eco2: $(ECO2_SRC)/applied $(ECO2_SYNTH_NETLIST) $(ECO2_PNR)/start.ok
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO2_LEVEL_VARIABLES) signoff-level
 
 signoff-1g-eco2:
 	@$(GRADE_MAKE) signoff-eco2
 
 # The own checks alone, without the sign-off command.
-own-checks-eco2: $(ECO2_SRC)/applied $(ECO2_SYNTH_NETLIST)
+own-checks-eco2: $(ECO2_SRC)/applied $(ECO2_SYNTH_NETLIST) $(ECO2_PNR)/start.ok
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO2_LEVEL_VARIABLES) own-checks
 
 own-checks-1g-eco2:
 	@$(GRADE_MAKE) own-checks-eco2
 
-handoff-eco2:
+handoff-eco2: $(ECO2_PNR)/start.ok
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO2_LEVEL_VARIABLES) handoff
 
 handoff-1g-eco2:
 	@$(GRADE_MAKE) handoff-eco2
 
-handoff-check-eco2:
+handoff-check-eco2: $(ECO2_PNR)/start.ok
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO2_LEVEL_VARIABLES) handoff-check
 
 handoff-check-1g-eco2:

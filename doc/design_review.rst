@@ -676,8 +676,8 @@ that covers the case.
        read hold the scan one cycle at most. The one remaining hold (LBAs of
        the read being timed out with no gap between their judgements) is
        stated; 32-beat LBAs never give it.
-     - bench ``test=timeout_wait`` (record waits across the time-out edge)
-       and ``test=timeout_stream`` (1-beat LBAs of another ID streamed
+     - bench ``test=timeout_wait`` (record waits across the time-out edge,
+       last beats around it at TIMEOUT 0 and 1) and ``test=timeout_stream`` (1-beat LBAs of another ID streamed
        across three passes, fails on the first form), run 7
    * - 66
      - CLEAR_ERRORS and the pop act on one core edge: the pop's CLEAR term
@@ -699,7 +699,8 @@ that covers the case.
        edge, was mended first; the bench then found the reset taken on the
        edge itself.
      - bench ``test=errlog_cut`` (a control reset taken on each edge around
-       the data edge), its own run; fails on both earlier forms
+       the data edge, run ``regs,check_regs,errlog_cut``); fails on both
+       earlier forms
    * - 68
      - A full log: a record arriving on the data edge is dropped, although
        the text said that such a record stays and that the pop frees room.
@@ -707,8 +708,8 @@ that covers the case.
      - The specification says that the read never removes such a record,
        that one on the data edge meets a full log and one on the pop's edge
        takes the freed slot.
-     - bench ``test=errlog_edges`` (full log, a record at every edge from 12
-       before the data edge to 8 after)
+     - bench ``test=errlog_edges`` (full log, a CQ, fetch or read-data
+       record at every edge from 12 or 40 before the data edge to 8 after)
    * - 69
      - A read's ID is freed when its last LBA is judged, not when its last
        beat is taken, so OUTSTANDING and the next ID differ from the text in
@@ -717,5 +718,6 @@ that covers the case.
      - The specification frees the ID once every LBA has arrived and been
        judged, which follows the last beat by the beat buffer and the
        look-up.
-     - specification only; no bench check compares OUTSTANDING cycle by
-       cycle around a read's last beat
+     - bench ``test=read_timeout``: OUTSTANDING read with its data edge
+       from 6 before to 30 after the later of the CQ entry and the last
+       beat, in both orders (order only, since no cycle bound is specified)

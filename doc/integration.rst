@@ -47,7 +47,7 @@ one register leaves its chain, so the chains stay at 840 and 841 flops and
 the test program's chain lengths change.
 
 ================================  =================  =================
-figure, at SS unless named        875 MHz (run 34)   1 GHz (run 35)
+figure, at SS unless named        875 MHz (run 36)   1 GHz (run 36)
 ================================  =================  =================
 setup; hold at FF, both modes     +176.6; +7.1 ps    +136.5; +7.0 ps
 power, workload run               25.97 mW           27.99 mW

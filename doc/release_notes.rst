@@ -34,7 +34,7 @@ configurations are ``signoff/nvme_qex_eco2.toml`` and
 ``signoff/nvme_qex_1g_eco2.toml``. The release itself (``make signoff
 --record`` and ``--release`` of all four configurations from a clean clone,
 then ``make handoff-check``) has not been run; what follows comes from runs
-33 to 35 in the working build, on the sources of commit 7453298.
+33 to 36 in the working build.
 
 * The start is each grade's release 2.1 database, rebuilt by make from the
   locked RTL, constraints and flow; its DEF equals run 28's (sha256
@@ -52,9 +52,15 @@ then ``make handoff-check``) has not been run; what follows comes from runs
 * The bench holds six new tests: ``errlog_pop`` and ``read_timeout`` fail on
   release 2.1's RTL with the READY change alone, ``errlog_cut`` and
   ``timeout_stream`` on the first form of the mends, and with
-  ``errlog_edges`` and ``timeout_wait`` all pass on the release's.
+  ``errlog_edges`` and ``timeout_wait`` all pass on the release's. The
+  error log tests place records from the CQ, fetch and read-data ports on
+  the pop and clear edges, and the time-out tests run at TIMEOUT 0 and 1.
+* The specification now says that only a due visit of the time-out scan
+  waits for an error record from the completion path, while the step's
+  count runs on. Release 2.1's text had every such cycle delay the scan;
+  the RTL of both releases behaves as the new text says.
 * Each configuration gives SIGNOFF PASS (30 checks) with every own check
-  in a whole run: 875 MHz in run 34, 1 GHz in run 35. ``make
+  in a whole run on commit 57a851f (run 36). ``make
   handoff-check`` passes every view of both ECO layouts.
 * The metal-only form of the READY change (runs 30 to 32) is not part of
   the release; its flow stays in the tree and runs at commit 9e1e8fe.

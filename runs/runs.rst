@@ -424,6 +424,17 @@ reached sign-off.
      - 9,734
      - 274 added; 8 removed
      - ``35-eco-2.2-1g-signoff.rst``
+   * - 36 ECO bench widened, both grades signed off
+     - 57a851f
+     - 875 MHz and 1 GHz: SIGNOFF PASS in whole runs, every own check
+     - +176.6, +136.5
+     - 0
+     - +7.1, +7.0
+     - 0
+     - 0
+     - 9,677, 9,734
+     - 253, 274 added; 5, 8 removed
+     - ``36-eco-2.2-bench-gaps.rst``
 
 Closed and open
 ---------------

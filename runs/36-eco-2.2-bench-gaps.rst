@@ -124,12 +124,19 @@ the ECO's configuration and failed::
 
 The ECO's sign-off, own-check and hand-off targets now make the start
 database first, at the level where the release's configuration is still
-set (commit after 57a851f). ``make eco2-start`` and ``grade-eco2-start`` at
+set (commit 7b591dc). ``make eco2-start`` and ``grade-eco2-start`` at
 8 threads rebuilt both starts with run 28's DEF (sha256 afe28739... and
 898d7de9...) and the same databases as the ECOs' inputs, and ``make
 handoff-check-eco2`` and ``handoff-check-1g-eco2`` then passed every view
 (abstract, LEF pins, netlist, both SDC views, Liberty at SS, TT and FF,
 manifest).
 
-Not run: the release runs of release 2.2, and CI on this commit before it
-landed.
+CI. ``.ci/run`` alone in a clean clone with an empty ``HOME`` passed on
+commit 90abbb6 in 934 s: sign-off's function checks 931 s, the ECO
+configurations' lock, design and bench 268 s beside them (bench 288 and
+294 s). A first attempt with the whole environment cleared failed in the
+flow at once, because the kit's location was gone with it::
+
+    Error: floorplan.tcl, 1 can't read "::env(FLOW_HOME)": no such element in array
+
+Not run: the release runs of release 2.2.

@@ -213,14 +213,18 @@ test comes first, whatever the shadow state, so an unwritten LBA can also be
 counted as raced.
 
 A read whose CQ entry has been taken and whose LBAs have not all arrived is
-timed out between two and three passes of the time-out scan, one pass being
-256 x (TIMEOUT + 1) core cycles. The scan waits in each cycle in which the
-completion path writes an error record, so a stream of bad completions
-delays it by that many cycles. A new TIMEOUT value takes effect once the
-current scan step has run out. The ID is then freed and, if the read's
-status was good, ``MISSING_READ`` is logged. Data that arrive after that are
-unexpected until the ID is issued again. TIMEOUT must therefore be set longer
-than the worst skew between a read's data and its CQ entry at the ports.
+timed out between two and three passes of the time-out scan. The scan
+visits one ID per step of TIMEOUT + 1 core cycles, so one pass is
+256 x (TIMEOUT + 1) cycles. A visit that is due waits in each cycle in
+which the completion path writes an error record, and the next step's count
+starts only after the visit. A stream of N bad completions on consecutive
+cycles therefore delays the scan by N cycles less those that it spends
+before the visit is due, which are at most TIMEOUT. A new TIMEOUT value
+takes effect once the current scan step has run out. The ID is then freed
+and, if the read's status was good, ``MISSING_READ`` is logged. Data that
+arrive after that are unexpected until the ID is issued again. TIMEOUT must
+therefore be set longer than the worst skew between a read's data and its CQ
+entry at the ports.
 
 An LBA whose signature version has come round a full lap of the version
 space (2^14 writes and deallocates elsewhere since it was last written)

@@ -55,10 +55,9 @@ then ``make handoff-check``) has not been run; what follows comes from runs
   ``errlog_edges`` and ``timeout_wait`` all pass on the release's. The
   error log tests place records from the CQ, fetch and read-data ports on
   the pop and clear edges, and the time-out tests run at TIMEOUT 0 and 1.
-* The specification now says that only a due visit of the time-out scan
-  waits for an error record from the completion path, while the step's
-  count runs on. Release 2.1's text had every such cycle delay the scan;
-  the RTL of both releases behaves as the new text says.
+* The specification says that only a due visit of the time-out scan waits
+  for an error record from the completion path, as the RTL of both releases
+  does; release 2.1's text had every such cycle delay the scan.
 * Each configuration gives SIGNOFF PASS (30 checks) with every own check
   in a whole run on commit 57a851f (run 36). ``make
   handoff-check`` passes every view of both ECO layouts.

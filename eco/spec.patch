@@ -1,5 +1,5 @@
---- a/doc/interface.rst	2026-12-27 13:56:45.531513682 +0000
-+++ b/doc/interface.rst	2026-12-27 13:56:45.680417837 +0000
+--- a/doc/interface.rst
++++ b/doc/interface.rst
 @@ -135,7 +135,9 @@
    marks its LBAs unwritten (content unknown), then releases and frees.
  * A read with a nonzero status is logged as ``STATUS``. A read's ID is freed
@@ -11,29 +11,21 @@
  
  A repeated or stale CQ entry is caught only while its ID is free. Once the
  ID has been issued again, the entry matches the new command and completes
-@@ -213,15 +215,32 @@
- counted as raced.
- 
- A read whose CQ entry has been taken and whose LBAs have not all arrived is
--timed out between two and three passes of the time-out scan, one pass being
--256 x (TIMEOUT + 1) core cycles. The scan waits in each cycle in which the
--completion path writes an error record, so a stream of bad completions
--delays it by that many cycles. A new TIMEOUT value takes effect once the
--current scan step has run out. The ID is then freed and, if the read's
--status was good, ``MISSING_READ`` is logged. Data that arrive after that are
-+timed out between two and three passes of the time-out scan. The scan
-+visits one ID per step of TIMEOUT + 1 core cycles, so one pass is
-+256 x (TIMEOUT + 1) cycles. A visit that is due waits in each cycle in
-+which the completion path writes an error record, and the next step's count
-+starts only after the visit. A stream of N bad completions on consecutive
-+cycles therefore delays the scan by N cycles less those that it spends
-+before the visit is due, which are at most TIMEOUT. A new TIMEOUT value
+@@ -220,11 +222,24 @@
+ starts only after the visit. A stream of N bad completions on consecutive
+ cycles therefore delays the scan by N cycles less those that it spends
+ before the visit is due, which are at most TIMEOUT. A new TIMEOUT value
+-takes effect once the current scan step has run out. The ID is then freed
+-and, if the read's status was good, ``MISSING_READ`` is logged. Data that
+-arrive after that are unexpected until the ID is issued again. TIMEOUT must
+-therefore be set longer than the worst skew between a read's data and its CQ
+-entry at the ports.
 +takes effect once the current scan step has run out. When a read is timed
 +out, its ID is freed and, if its status was good, ``MISSING_READ`` is
 +logged. Data that arrive after that are
- unexpected until the ID is issued again. TIMEOUT must therefore be set longer
- than the worst skew between a read's data and its CQ entry at the ports.
- 
++unexpected until the ID is issued again. TIMEOUT must therefore be set longer
++than the worst skew between a read's data and its CQ entry at the ports.
++
 +An LBA has arrived once its last beat has been taken. A visit of the scan
 +also waits while the block holds an LBA of the visited ID whose last beat
 +was taken before the edge that begins the cycle, and which is not yet
@@ -46,11 +38,10 @@
 +the ID of a read being timed out that follow each other with no gap between
 +their judgements hold the scan for as long as they last, which LBAs of 32
 +beats never do.
-+
+ 
  An LBA whose signature version has come round a full lap of the version
  space (2^14 writes and deallocates elsewhere since it was last written)
- counts as raced only when its stored version falls among those issued since
-@@ -332,11 +351,12 @@
+@@ -336,11 +351,12 @@
  0x038    DATA_BASE_LO       RW    0            PRP1 base
  0x03C    DATA_BASE_HI       RW    0
  0x040    IRQ_ENABLE         RW    0            bit 0 ERROR, bit 1 DONE,
@@ -65,7 +56,7 @@
  0x048    ERRLOG_LEVEL       RO    -            [4:0] records held, [31:16]
                                                 records dropped (saturating)
  0x04C    ERRLOG_LO          RO    -            oldest record, bits 31:0 (0 when
-@@ -369,8 +389,8 @@
+@@ -373,8 +389,8 @@
  0x0C0    LBAS_UNEXPECTED    RO    0            read LBAs not expected
  =======  =================  ====  ===========  ===================================
  
@@ -76,7 +67,7 @@
  
  START sets RUNNING and STARTED, loads the generator's state from SEED and
  clears its command count. It is ignored while RUNNING or CLEARING is set.
-@@ -388,6 +408,20 @@
+@@ -392,6 +408,20 @@
  made, and RUNNING then clears. Every drawn command is presented.
  IDLE is set when no command is drawn and waiting, outstanding or held.
  
@@ -97,7 +88,7 @@
  A write to a configuration register takes effect from the next command
  drawn, with these exceptions. MAX_OUTSTANDING acts on every command that
  issues after the write, held ones included. NSID, LBA_BASE and DATA_BASE are
-@@ -406,7 +440,16 @@
+@@ -410,7 +440,16 @@
  ---------
  
  The log holds 16 records of 64 bits, oldest first. Records that arrive when
@@ -115,7 +106,7 @@
  cycle, and they are stored in the order ``cq_``, ``fr_``, ``rd_``.
  MISSING_READ comes from the time-out scan and is stored as a ``cq_`` record.
  A CQ entry's own record never arrives in the same cycle as a BAD_FETCH
-@@ -450,7 +493,10 @@
+@@ -454,7 +493,10 @@
                    ``rd_`` is dropped, and the next beat taken after the reset
                    is the first beat of an LBA. The control registers keep
                    their values and the AXI4-Lite port keeps working.
@@ -127,7 +118,7 @@
  ``ctl_rst_n``     Control registers take their reset values, and an AXI4-Lite
  alone             transaction in progress is lost. The core keeps running and
                    takes each reset value as it takes a written one
-@@ -459,7 +505,8 @@
+@@ -463,7 +505,8 @@
                    returns to 0 on the third ``ctl_clk`` edge after the pin
                    falls, so every LBA whose first beat is taken on ``rd_``
                    from the sixth core edge after the pin falls is judged
@@ -137,7 +128,7 @@
  both              Both of the above. ``ctl_clk`` keeps running during the
                    reset, and its phase restarts when the joint reset ends,
                    on the fourth core edge after the first of the two pins
-@@ -503,7 +550,11 @@
+@@ -507,7 +550,11 @@
  ==========================  ======  ===========================================
  
  A shorter ``core_rst_n`` pulse of at least 4 cycles still resets the core
@@ -150,7 +141,7 @@
  
  Where requests meet
  -------------------
-@@ -545,10 +596,26 @@
+@@ -549,10 +596,26 @@
                                              first. ``cq_ready`` stays high.
  CLEAR_COUNTERS and a counted event          the event is lost
  CLEAR_ERRORS and a new record               the record is kept

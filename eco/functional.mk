@@ -189,21 +189,23 @@ own-checks-1g-eco2:
 	@$(GRADE_MAKE) own-checks-eco2
 
 handoff-eco2: $(ECO2_PNR)/start.ok
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO2_LEVEL_VARIABLES) handoff
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO2_LEVEL_VARIABLES) handoff-level
 
 handoff-1g-eco2:
 	@$(GRADE_MAKE) handoff-eco2
 
 handoff-check-eco2: $(ECO2_PNR)/start.ok
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO2_LEVEL_VARIABLES) handoff-check
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO2_LEVEL_VARIABLES) handoff-check-level
 
 handoff-check-1g-eco2:
 	@$(GRADE_MAKE) handoff-check-eco2
 
-ifeq ($(GRADE_LEVEL)$(ECO2_LEVEL),)
+# The release's hand-off: release 2.2's views of both grades and their
+# checks. make handoff-level and handoff-1g write release 2.1's, which 2.2's
+# replace.
+.PHONY: handoff handoff-check
 handoff: handoff-eco2 handoff-1g-eco2
 handoff-check: handoff-check-eco2 handoff-check-1g-eco2
-endif
 
 # CONTINUOUS INTEGRATION
 # The ECO configurations' lock, design and bench checks on the patched copy,

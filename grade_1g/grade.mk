@@ -37,12 +37,12 @@ signoff-1g:
 	@$(GRADE_MAKE) signoff-level
 
 handoff-1g:
-	@$(GRADE_MAKE) handoff
+	@$(GRADE_MAKE) handoff-level
 
 # The grade's views and their checks, its abstract's pins against release
 # 1.2's among them.
 handoff-check-1g:
-	@$(GRADE_MAKE) handoff-check
+	@$(GRADE_MAKE) handoff-check-level
 
 # CI runs the grade through global placement: the flow's own checks of the
 # placed design (no unconstrained endpoint, no constraint that matches
@@ -51,7 +51,3 @@ handoff-check-1g:
 ci-1g:
 	@$(GRADE_MAKE) ci-flow floorplan-check placed-equivalence early
 
-ifeq ($(GRADE_LEVEL)$(ECO2_LEVEL),)
-handoff: handoff-1g
-handoff-check: handoff-check-1g
-endif

@@ -39,7 +39,7 @@ SLEW_CORNERS          := SS TT FF
 OWN_CHECKS := check-slvt check-insertion-delay check-clock-slew check-track-share \
               check-floorplan check-gds-layers check-scan-shift check-reset-x check-sram-gates
 
-.PHONY: signoff signoff-level own-checks $(OWN_CHECKS) checks-fail-demo handoff
+.PHONY: signoff signoff-level own-checks $(OWN_CHECKS) checks-fail-demo handoff-level
 
 # SIGN-OFF
 # The whole run of the sign-off command holds a lock, so that only one runs
@@ -159,8 +159,8 @@ check-reset-x:
 # with its own message. The pin-order inputs are copies of the placed DEF and
 # of the abstract with two bits of one bus swapped. The chain trace meets a
 # spare flop and one other flop outside the chains, and only the other may
-# fail it. The hand-off checks read the hand-off views, so make handoff comes
-# first.
+# fail it. The hand-off checks read the hand-off views of the level, so make
+# handoff-level comes first.
 DEMO_DIR := $(CHECKS_DIR)/bad_inputs
 BAD_BLOCK := $(BAD_INPUTS)/crowded_block.def
 BAD_BLOCK_SDC := $(BAD_INPUTS)/crowded_block.sdc
@@ -233,7 +233,9 @@ checks-fail-demo: $(TECH_LEF)
 	@echo "every own check fails on its bad input"
 
 # HAND-OFF
-# The views of the final layout, or of HANDOFF_DB where it is given.
+# The views of the level's final layout, or of HANDOFF_DB where it is given.
+# make handoff and handoff-check at the top make those of the release's
+# layouts.
 HANDOFF_DB  ?= $(FINAL_DB)
 HANDOFF_DEF  = $(HANDOFF_DB:.odb=.def)
 HANDOFF_GDS  = $(HANDOFF_DB:.odb=.gds)
@@ -243,7 +245,7 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v .spef \
                    $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_MODES:%=_%.sdc)) \
                  $(HANDOFF_DIR)/stack/derive_stack.py $(HANDOFF_DIR)/stack/$(notdir $(TECH_LEF))
 
-handoff: $(HANDOFF_VIEWS)
+handoff-level: $(HANDOFF_VIEWS)
 	@{ echo "hand-off views of $(HANDOFF_DB)"; cd $(HANDOFF_DIR) && sha256sum $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_VIEWS)); } \
 	  > $(HANDOFF_DIR)/MANIFEST.txt
 	@cat $(HANDOFF_DIR)/MANIFEST.txt
@@ -284,7 +286,7 @@ $(HANDOFF_DIR)/stack/$(notdir $(TECH_LEF)): $(TECH_LEF)
 # HAND-OFF CHECKS
 # Each view against the layout that it came from. The checks read the views
 # and the database and have no prerequisites of their own, so that no check
-# can rebuild a layout stage. handoff-check builds the views first and checks
+# can rebuild a layout stage. handoff-check-level builds the views first and checks
 # the manifest last, to show that no check changed a view.
 HANDOFF_CHECK_DIR := $(HANDOFF_DIR)/check
 HANDOFF_EQUIVALENCE_DIR := $(HANDOFF_CHECK_DIR)/equivalence
@@ -300,9 +302,9 @@ HANDOFF_LIBERTY_CHECKS := $(HANDOFF_CORNERS:%=handoff-check-liberty-%)
 HANDOFF_SDC_CHECKS     := $(HANDOFF_MODES:%=handoff-check-sdc-%)
 HANDOFF_CHECKS := handoff-check-abstract handoff-check-lef-pins handoff-check-netlist $(HANDOFF_SDC_CHECKS) $(HANDOFF_LIBERTY_CHECKS)
 
-.PHONY: handoff-check handoff-check-manifest handoff-equivalence handoff-equivalence-through $(HANDOFF_CHECKS)
+.PHONY: handoff-check-level handoff-check-manifest handoff-equivalence handoff-equivalence-through $(HANDOFF_CHECKS)
 
-handoff-check: handoff
+handoff-check-level: handoff-level
 	@mkdir -p $(HANDOFF_CHECK_DIR)
 	@rm -f $(HANDOFF_CHECK_DIR)/*.pass
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k $(HANDOFF_CHECKS) || true

@@ -33,8 +33,9 @@ and a read time-out that is ordered against the read's last LBA. Its
 configurations are ``signoff/nvme_qex_eco2.toml`` and
 ``signoff/nvme_qex_1g_eco2.toml``. The release itself (``make signoff
 --record`` and ``--release`` of all four configurations from a clean clone,
-then ``make handoff-check``) has not been run; what follows comes from runs
-33 to 36 in the working build.
+then ``make handoff-check``) is made up to the record: run 37 gave SIGNOFF
+PASS for all four with ``--record`` in a clean clone. What follows comes
+from runs 33 to 37.
 
 * The start is each grade's release 2.1 database, rebuilt by make from the
   locked RTL, constraints and flow; its DEF equals run 28's (sha256

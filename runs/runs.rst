@@ -435,6 +435,18 @@ reached sign-off.
      - 9,677, 9,734
      - 253, 274 added; 5, 8 removed
      - ``36-eco-2.2-bench-gaps.rst``
+   * - 37 release 2.2 recorded, clean clone
+     - ebfad68
+     - all four configurations: SIGNOFF PASS with ``--record``, every own
+       check
+     - +176.6, +136.5
+     - 0
+     - +7.1, +7.0
+     - 0
+     - 0
+     - 9,677, 9,734
+     - 253, 274 added; 5, 8 removed
+     - ``37-release-2.2-record.rst``
 
 Closed and open
 ---------------

@@ -46,7 +46,7 @@ nvme_qex_1g_eco2,bench_sq_cmds_per_cycle,1
 nvme_qex_1g_eco2,bench_steady_end_ns,19729
 nvme_qex_1g_eco2,bench_steady_start_ns,3345
 nvme_qex_1g_eco2,bench_wd_bytes_per_cycle,16
-nvme_qex_1g_eco2,cell_area_um2,9708.03
+nvme_qex_1g_eco2,cell_area_um2,9734.34
 nvme_qex_1g_eco2,core_area_um2,27119.2
 nvme_qex_1g_eco2,die_area_um2,27119.2
 nvme_qex_1g_eco2,excepted_endpoints,24
@@ -54,11 +54,11 @@ nvme_qex_1g_eco2,exceptions,4
 nvme_qex_1g_eco2,hold_slack_ns,0.007043
 nvme_qex_1g_eco2,max_delays_ns,1
 nvme_qex_1g_eco2,period_ns,1
-nvme_qex_1g_eco2,power_mw,27.9783
-nvme_qex_1g_eco2,setup_slack_ns,0.138922
-nvme_qex_1g_eco2,synth_cells,47891
-nvme_qex_1g_eco2,timed_endpoints,59508
-nvme_qex_1g_eco2,wire_length_um,415884
+nvme_qex_1g_eco2,power_mw,27.9905
+nvme_qex_1g_eco2,setup_slack_ns,0.136474
+nvme_qex_1g_eco2,synth_cells,48165
+nvme_qex_1g_eco2,timed_endpoints,59524
+nvme_qex_1g_eco2,wire_length_um,419741
 nvme_qex_eco1,bench_cycles,30008
 nvme_qex_eco1,bench_rd_bytes_per_cycle,16
 nvme_qex_eco1,bench_release_max_cycles,9
@@ -86,16 +86,16 @@ nvme_qex_eco2,bench_sq_cmds_per_cycle,1
 nvme_qex_eco2,bench_steady_end_ns,22530.5
 nvme_qex_eco2,bench_steady_start_ns,3820
 nvme_qex_eco2,bench_wd_bytes_per_cycle,16
-nvme_qex_eco2,cell_area_um2,9652.88
+nvme_qex_eco2,cell_area_um2,9676.86
 nvme_qex_eco2,core_area_um2,27119.2
 nvme_qex_eco2,die_area_um2,27119.2
 nvme_qex_eco2,excepted_endpoints,24
 nvme_qex_eco2,exceptions,4
-nvme_qex_eco2,hold_slack_ns,0.005262
+nvme_qex_eco2,hold_slack_ns,0.007055
 nvme_qex_eco2,max_delays_ns,1.142
 nvme_qex_eco2,period_ns,1.14286
-nvme_qex_eco2,power_mw,25.9617
-nvme_qex_eco2,setup_slack_ns,0.176695
-nvme_qex_eco2,synth_cells,48010
-nvme_qex_eco2,timed_endpoints,59508
-nvme_qex_eco2,wire_length_um,408249
+nvme_qex_eco2,power_mw,25.9711
+nvme_qex_eco2,setup_slack_ns,0.176573
+nvme_qex_eco2,synth_cells,48383
+nvme_qex_eco2,timed_endpoints,59524
+nvme_qex_eco2,wire_length_um,411076

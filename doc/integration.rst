@@ -7,12 +7,14 @@ carries four copies, each beside its own PCIe controller. These notes say
 what the chip team must do to place, time and feed the copies, and what it
 may rely on. The behaviour at the ports is in the interface specification.
 
-Every figure names the run that made it. Release 2.1 is signed off by run
-28; its figures are in the section on revision B. Release 2.2 is a
-functional ECO of release 2.1's layouts (runs 33 and 34). The later sections keep the
-figures of release 1.2 (run 12) and of the 1 GHz grade of release 1.4 (run
-17) where revision B does not change them: pins, pin order, outline, bumps,
-stack, modes and resets are the same in every release since 1.1.
+Every figure names the run that made it. Release 2.2, signed off by runs
+37 and 38, is the release to integrate: a functional ECO of release 2.1's
+layouts, whose views replace release 2.1's. The section on revision B gives
+release 2.1's figures (run 28) where the ECO keeps them, and the later
+sections those of release 1.2 (run 12) and of the 1 GHz grade of release
+1.4 (run 17) where revision B does not change them: pins, pin order,
+outline, bumps, stack, modes and resets are the same in every release since
+1.1.
 
 Release 2.2
 -----------
@@ -47,7 +49,7 @@ one register leaves its chain, so the chains stay at 840 and 841 flops and
 the test program's chain lengths change.
 
 ================================  =================  =================
-figure, at SS unless named        875 MHz (run 36)   1 GHz (run 36)
+figure, at SS unless named        875 MHz (run 37)   1 GHz (run 37)
 ================================  =================  =================
 setup; hold at FF, both modes     +176.6; +7.1 ps    +136.5; +7.0 ps
 power, workload run               25.97 mW           27.99 mW

@@ -2,10 +2,10 @@ Release notes
 =============
 
 Releases 1.0 to 1.3 are the 875 MHz grade, release 1.4 adds the 1 GHz
-grade, releases 2.0 and 2.1 are revision B of both, and release 2.2, not
-yet made, is a functional ECO of release 2.1. Each release's figures come
+grade, releases 2.0 and 2.1 are revision B of both, and release 2.2 is a
+functional ECO of release 2.1 at both grades. Each release's figures come
 from the run that the text names; the records are in ``runs/``. Main builds
-only the latest revision. An earlier release is rebuilt from its own
+only the latest release. An earlier release is rebuilt from its own
 commit, in a clone with an empty build folder:
 
 =========  =========  ==========================================================
@@ -20,22 +20,23 @@ release    commit     rebuilt by
                       grade)
 2.0        aca3854    ``make signoff`` (both grades of revision B)
 2.1        34d4ebe    ``make signoff`` (both grades of revision B)
+2.2        (below)    ``make signoff`` (release 2.1's layouts, then the
+                      functional ECO of each grade)
 =========  =========  ==========================================================
 
-Release 2.2 (not made)
-----------------------
+Release 2.2
+-----------
 
-Release 2.2 makes three changes to release 2.1 at both grades, as a
-functional ECO of its layouts: the READY interrupt (IRQ_STATUS and
-IRQ_ENABLE bit 3: the shadow's clearing sweep and the core reset have both
-ended), an ERRLOG_HI read that removes exactly the record that it returned,
-and a read time-out that is ordered against the read's last LBA. Its
-configurations are ``signoff/nvme_qex_eco2.toml`` and
-``signoff/nvme_qex_1g_eco2.toml``. The release itself (``make signoff
---record`` and ``--release`` of all four configurations from a clean clone,
-then ``make handoff-check``) is made up to the record: run 37 gave SIGNOFF
-PASS for all four with ``--record`` in a clean clone. What follows comes
-from runs 33 to 37.
+Release 2.2 is the commit that adds run 38's record, and supersedes
+release 2.1, whose views its views replace. Release 2.1 carries two faults:
+an ERRLOG_HI read of an empty log can remove a record that arrives during
+the read, unread and uncounted, and a read's time-out is unordered against
+its last LBA, so that a read whose data came in time can be reported
+missing. Release 2.2 mends both and adds the READY interrupt (IRQ_STATUS
+and IRQ_ENABLE bit 3: the shadow's clearing sweep and the core reset have
+both ended), as a functional ECO of release 2.1's layouts at both grades.
+Its configurations are ``signoff/nvme_qex_eco2.toml`` and
+``signoff/nvme_qex_1g_eco2.toml``; ``make handoff`` writes its views.
 
 * The start is each grade's release 2.1 database, rebuilt by make from the
   locked RTL, constraints and flow; its DEF equals run 28's (sha256
@@ -49,7 +50,7 @@ from runs 33 to 37.
 * Seven new registers join chains that were one flop short, and one leaves
   its chain, so the chains stay at 840 and 841 flops.
 * Setup at SS is +176.6 and +136.5 ps (release 2.1: +176.8 and +139.0),
-  hold at FF +7.1 and +7.0 ps (run 33).
+  hold at FF +7.1 and +7.0 ps, power 25.97 and 27.99 mW (run 37).
 * The bench holds six new tests: ``errlog_pop`` and ``read_timeout`` fail on
   release 2.1's RTL with the READY change alone, ``errlog_cut`` and
   ``timeout_stream`` on the first form of the mends, and with
@@ -59,9 +60,10 @@ from runs 33 to 37.
 * The specification says that only a due visit of the time-out scan waits
   for an error record from the completion path, as the RTL of both releases
   does; release 2.1's text had every such cycle delay the scan.
-* Each configuration gives SIGNOFF PASS (30 checks) with every own check
-  in a whole run on commit 57a851f (run 36). ``make
-  handoff-check`` passes every view of both ECO layouts.
+* Run 37 (``make signoff --record`` from a clean clone) gave SIGNOFF PASS
+  for all four configurations with every own check, run 38 (``--release``)
+  passed the release bars of all four, and ``make handoff-check`` passed
+  every view of both ECO layouts.
 * The metal-only form of the READY change (runs 30 to 32) is not part of
   the release; its flow stays in the tree and runs at commit 9e1e8fe.
 

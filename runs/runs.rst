@@ -447,6 +447,18 @@ reached sign-off.
      - 9,677, 9,734
      - 253, 274 added; 5, 8 removed
      - ``37-release-2.2-record.rst``
+   * - 38 release 2.2, release bars and hand-off
+     - 73701e3
+     - all four configurations: SIGNOFF PASS with ``--release``, every own
+       check; hand-off check of release 2.2's views
+     - +176.6, +136.5
+     - 0
+     - +7.1, +7.0
+     - 0
+     - 0
+     - 9,677, 9,734
+     - 253, 274 added; 5, 8 removed
+     - ``38-release-2.2.rst``
 
 Closed and open
 ---------------

@@ -20,23 +20,23 @@ release    commit     rebuilt by
                       grade)
 2.0        aca3854    ``make signoff`` (both grades of revision B)
 2.1        34d4ebe    ``make signoff`` (both grades of revision B)
-2.2        (below)    ``make signoff`` (release 2.1's layouts, then the
+2.2        f995a9f    ``make signoff`` (release 2.1's layouts, then the
                       functional ECO of each grade)
 =========  =========  ==========================================================
 
 Release 2.2
 -----------
 
-Release 2.2 is the commit that adds run 38's record, and supersedes
-release 2.1, whose views its views replace. Release 2.1 carries two faults:
-an ERRLOG_HI read of an empty log can remove a record that arrives during
-the read, unread and uncounted, and a read's time-out is unordered against
-its last LBA, so that a read whose data came in time can be reported
-missing. Release 2.2 mends both and adds the READY interrupt (IRQ_STATUS
-and IRQ_ENABLE bit 3: the shadow's clearing sweep and the core reset have
-both ended), as a functional ECO of release 2.1's layouts at both grades.
-Its configurations are ``signoff/nvme_qex_eco2.toml`` and
-``signoff/nvme_qex_1g_eco2.toml``; ``make handoff`` writes its views.
+Release 2.2 is commit f995a9f and supersedes release 2.1, whose views its
+views replace. Release 2.1 carries two faults: an ERRLOG_HI read of an
+empty log can remove a record that arrives during the read, unread and
+uncounted, and a read's time-out is unordered against its last LBA, so that
+a read whose data came in time can be reported missing. Release 2.2 mends
+both and adds the READY interrupt (IRQ_STATUS and IRQ_ENABLE bit 3: the
+shadow's clearing sweep and the core reset have both ended), as a
+functional ECO of release 2.1's layouts at both grades. Its configurations
+are ``signoff/nvme_qex_eco2.toml`` and ``signoff/nvme_qex_1g_eco2.toml``;
+``make handoff`` writes its views.
 
 * The start is each grade's release 2.1 database, rebuilt by make from the
   locked RTL, constraints and flow; its DEF equals run 28's (sha256

@@ -58,8 +58,21 @@ stage's two among them, failing on its bad input::
     eco-chains: fails on its bad input: the chains differ by more than one flop
     eco-excepted: fails on its bad input: ECO removed cells and new sinks differ from ...'s except list
 
-Release 2.2 is the commit that adds this record and the documents that
-describe the release, and changes no file that a build reads.
+Release 2.2 is commit f995a9f, which adds this record and the documents
+that describe the release, and changes no file that a build reads.
+
+CI
+--
+
+``.ci/run`` on commit f995a9f in a clean clone with an empty ``HOME``, with
+nothing else running, passed in 1,169 s; sign-off's function checks, the
+longest branch, took 1,165 s (934 s in all on 90abbb6, run 36)::
+
+    ci-signoff           PASS      1165 s
+    ci-1g                PASS       360 s
+    ci-eco2              PASS       373 s
+    all                            1165 s
+    ci: 1 passed, 0 failed
 
 Not run in this run: the SRAM wrapper checks (``make sram-checks-fail``
 and ``sram-checks-four-state``, last run in run 29), power at TT, the
